@@ -1,0 +1,297 @@
+Soest-ROP specification
+=======================
+
+Soest-ROP is one of the 16 color-compression slices of a desktop GPU's render
+output unit. Each slice takes the quads that passed the depth test in its
+partition, keeps 4x MSAA color in compressed 4x4-pixel blocks, blends, resolves
+and exchanges blocks with the L2. The design is the flat block ``rop_slice``
+in ASAP7, clocked at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports and registers, with the slot rule, the blend, the
+block memory format and the reset behaviour, is given in the interface
+chapter. This chapter describes how the slice implements it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - quad intake
+     - ``rop_intake``
+     - skid buffer on the pins, replay buffer, clear and resolve split into
+       four quads
+   * - block cache
+     - ``rop_tags``, ``rop_cache_data``
+     - 32 tags in flops with LRU and the pool free list; the nine cache macros
+       and their enables
+   * - ordering scoreboard
+     - ``rop_scoreboard``
+     - in-flight table, holds, forwarding selects, replay, miss and expansion
+       sequencing
+   * - fragment match and allocate
+     - ``rop_frag_match``
+     - the slot rule, mask rewrite, block-state update, pool requests
+   * - blend lanes
+     - ``rop_blend_dispatch``, ``rop_blend_lane``, ``rop_blend_collect``
+     - fragments onto lanes, the blend, results merged into planes
+   * - resolve
+     - ``rop_resolve``
+     - average of the four samples of each pixel of a quad
+   * - fill and write-back
+     - ``rop_l2_port``, ``rop_staging``
+     - credits, request queue, responses into staging, compress and expand
+       formatting, expanded-quad reads and writes
+   * - register port
+     - ``rop_regs``, ``rop_reg_cdc``
+     - four-phase handshake across the clocks, registers and counters
+   * - wrappers
+     - ``rop_sram_1r1w``, ``rop_sram_1rw``, ``rop_clock_gate``,
+       ``rop_sync``, ``rop_reset_sync``
+     - macros, clock gate, synchronizer, reset synchronizer
+
+The number of blend lanes is ``BLEND_LANES`` in ``rop_pkg``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - instance
+     - macro
+     - address
+     - word
+   * - fragment mask
+     - ``u_mask``
+     - fakeregfile_64x64
+     - {tag slot, quad[1]}
+     - quad[0] selects the 32-bit half; written with the bit mask
+   * - plane 0, pixels 0 and 1 / 2 and 3
+     - ``u_plane0_lo``, ``u_plane0_hi``
+     - fakeregfile_128x64
+     - {tag slot, quad}
+     - two pixels
+   * - plane 1
+     - ``u_plane1_lo``, ``u_plane1_hi``
+     - fakeregfile_128x64
+     - {tag slot, quad}
+     - two pixels
+   * - plane 2 (pool)
+     - ``u_pool2_lo``, ``u_pool2_hi``
+     - fakeregfile_64x64
+     - {pool slot, quad}
+     - two pixels
+   * - plane 3 (pool)
+     - ``u_pool3_lo``, ``u_pool3_hi``
+     - fakeregfile_64x64
+     - {pool slot, quad}
+     - two pixels
+   * - staging buffer
+     - ``u_staging``
+     - fakeram7_64x256
+     - entry
+     - one L2 beat
+
+The cache macros are read in the TAG cycle (address at the pins, 50 ps setup)
+and give their data in RDT. A read in the cycle of a write to the same word
+returns the old word. A quad's whole state, 32 mask bits and four planes of
+four pixels (544 bits), is read and written in one cycle.
+
+Enables: the mask and plane 0 macros are read for every quad that reads the
+cache. A plane 1 macro is read only when the block has two or more planes in
+use at TAG, and the pool macros of plane k only when it has more than k. At
+WR, plane k macros are written only when the quad's own planes in use exceed
+k, and the mask and plane 0 for every quad that writes the cache. Resolve
+quads write nothing, and quads of expanded blocks use no cache macro.
+
+Tags
+----
+
+Each of the 32 tags holds: valid, block address (24 bits), dirty, expanded,
+the highest slot in use of each quad (2 bits each), pool valid, pool slot
+(4 bits) and an LRU age (5 bits). The planes in use of a block are one more
+than the largest highest slot of its quads.
+
+The tag compare runs in TAG. LRU ages are updated in TAG: the hit tag takes
+age 0 and every tag younger than it ages by one. A victim is the lowest
+invalid tag, else the tag of age 31.
+
+The block state (highest slots, planes in use, pool slot, dirty) is read by
+MAT by tag slot and written at the end of MAT. Each quad of a block therefore
+sees the state left by the quad before it, at any distance. The pool address
+for a quad's write is taken from that state in MAT. The pool free list is a
+16-bit vector; MAT takes the lowest free slot when a block's planes in use rise
+above two, and returns the slot when they fall to two or fewer.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - IN
+     - quad registered at the pins, in the intake buffer
+   * - 1
+     - TAG
+     - tag compare, LRU, scoreboard hold decision, macro read addresses and
+       enables
+   * - 2
+     - RDT
+     - macro read data captured; forwarding select computed and registered
+   * - 3
+     - MAT
+     - forwarding mux, slot rule, mask rewrite, fragment list, block-state
+       update, pool slot
+   * - 4 to 3+c
+     - BL1
+     - one pass a cycle: up to ``BLEND_LANES`` fragments onto the lanes with
+       their destination colors and source terms
+   * - 5 to 4+c
+     - BL2
+     - the destination-dependent blend, with the one-cycle bypass
+   * - 5+c
+     - MRG
+     - lane results merged into the quad's planes
+   * - 6+c
+     - WR
+     - macro write, or L2 write for an expanded-block quad
+   * - 7+c, 8+c
+     - WR+1, WR+2
+     - the quad's final planes kept for forwarding
+
+Every quad, opaque ones too, takes the same path, so the cache write port has
+one source in normal operation. A quad occupies BL1 for c cycles, at least
+one. Quads that follow wait in MAT.
+
+Forwarding
+~~~~~~~~~~
+
+A quad reads the macros in TAG, before an older quad to the same quad address
+may have written them. An older quad's write reaches the macros at the end of
+its WR cycle, so a quad in MAT can need the result of any older quad between
+BL1 and WR+2 (distances 1 to 7 in a stream without holds).
+
+Every stage from BL1 to WR+2 holds its quad's address, mask and four planes.
+In RDT the scoreboard finds the youngest older quad to the same quad address
+among those stages, and registers a one-hot select. While a quad waits in MAT,
+the select follows its source down the pipeline. MAT muxes the mask and planes
+from the selected stage, or from the macro data when none matches.
+
+The mask that MAT computes is final for every operation. The planes are final
+for everything but the slots that a blend writes; those hold the destination
+colors until the blend results arrive.
+
+Blend results are merged by slot: every register that holds a quad's planes
+between BL1 and MRG takes, in each cycle, the lane results of any quad with
+the same quad address from the lane result register. A younger blend sees the
+older blend's slots under the same numbers, because a blend frees no slot and
+renumbers none. The younger blend therefore takes the older's results as they
+arrive, and a destination read in BL1 picks a result in the lane result
+register over the plane register.
+
+The one case that no register serves is a younger blend whose fragment is in
+BL2 one cycle after the older's fragment for the same pixel and slot. For it,
+BL2 muxes the destination from the lane result register, with a select that
+BL1 computes and registers from the older's lane tags. This is the loop of the
+design: lane result register, bypass mux, both multiplies, the add, the
+rounding and the clamp, back to the lane result register, in one cycle.
+
+An opaque write, clear or resolve needs final colors (the color match and the
+average read them), so it waits in MAT until no older blend to its quad
+address is in BL1, BL2 or MRG. This costs at most three cycles.
+
+Holds and replay
+~~~~~~~~~~~~~~~~
+
+Holds are decided in TAG from registered state, so no stall signal crosses
+the whole pipeline in one cycle. A quad is held in TAG for:
+
+* a miss, until the miss is served;
+* a quad to an expanded block, until the older quads have drained and its two
+  beats have arrived;
+* any quad while a quad of an expanded block is between TAG and WR;
+* a register write, until the pipeline is empty and the write is applied.
+
+The intake keeps each quad from its transfer until it leaves MAT. When MAT
+finds that a block needs a third plane and the pool is empty, the quad in MAT
+and the younger ones in RDT and TAG are cancelled, the older quads drain, the
+block is expanded, and the intake replays from the cancelled quad, which then
+takes the expanded-block path. Nothing that TAG or RDT does is lost by a
+cancel except LRU ages and hold counts.
+
+Misses
+~~~~~~
+
+A miss holds the quad in TAG, lets the older quads drain through WR+2, and
+then runs in order: choose the victim; if it is valid, dirty and not expanded,
+read its four quads from the macros and write it back; return its pool slot;
+fill the new block (reads of beats 0 to 8 into staging entries, then one quad
+at a time into the macros, or the tag alone if it stays expanded); and write
+the new tag. A clear that misses takes a tag with no fill, as a compressed
+block of one plane. The quad then continues from TAG.
+
+Expanded blocks
+~~~~~~~~~~~~~~~
+
+A quad to an expanded block waits in TAG until the older quads have drained,
+then takes two staging entries and reads beats 2q and 2q+1. When both have
+arrived it enters RDT with the samples as four planes and the identity mask.
+MAT applies the identity rule. At WR its planes become two L2 writes. No new
+quad passes TAG until those writes are queued, so the next read of the same
+beats is queued behind them.
+
+An expanded-block quad never issues its reads while an older quad is in MAT,
+so it is never cancelled with reads outstanding. A staging entry with a read
+outstanding is freed only by its response.
+
+Clear and resolve
+~~~~~~~~~~~~~~~~~
+
+The intake splits a clear or resolve into four quads, 0 to 3, on consecutive
+cycles, so the scoreboard orders them against other quads of the block quad by
+quad. A clear quad writes every sample of its quad with the clear color, as an
+opaque write of full coverage; a clear of an expanded block makes it
+compressed, with every quad's highest slot at 0. A resolve quad computes its
+four averaged pixels from final colors and writes no macro. Two resolve quads
+make one L2 write.
+
+Register port
+-------------
+
+The register-port side (``reg_clk``) registers the request and holds address
+and data. The core side synchronizes the request level with ``rop_sync``,
+performs the access and raises its acknowledge level, which the register side
+synchronizes back. Address and data cross as held data, qualified by the
+synchronized request. Read data cross the same way, qualified by the
+synchronized acknowledge.
+
+A register write is applied on the core side at a quad boundary: the intake
+stops, the pipeline drains, the write is applied and then acknowledged.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` clocks everything but the register-port side, which runs on
+``reg_clk``. Each unit's register groups are clocked through
+``rop_clock_gate``, whose enable comes from a flop one cycle ahead. The gate
+opens while its domain's reset is asserted, so that the synchronous reset
+reaches every gated flop.
+
+Each reset pin goes through ``rop_reset_sync`` (two flops) and then acts
+synchronously; data-path flops have no reset. In test mode the reset comes
+from the pin. The minimum lengths of the interface chapter count the two
+synchronizer stages, the clock gate's enable flop and latch, and the longest
+internal handshake, with a margin: 16 ``clk`` cycles and 8 ``reg_clk`` cycles.
+
+Scan flops replace every flop after synthesis and form 16 chains, 0 to 14 on
+``clk`` and 15 on ``reg_clk``, ordered by placement. ``scan_en`` drives the
+clock gates' test enables.

@@ -1,0 +1,41 @@
+module rop_sram_1r1w #(
+  parameter int DEPTH = 64,
+  parameter int ADDR_W = $clog2(DEPTH)
+) (
+  input  logic              clk,
+  input  logic              read_enable,
+  input  logic [ADDR_W-1:0] read_addr,
+  output logic [63:0]       read_data,
+  input  logic              write_enable,
+  input  logic [ADDR_W-1:0] write_addr,
+  input  logic [63:0]       write_data,
+  input  logic [63:0]       write_mask
+);
+
+  if (DEPTH == 64) begin : g_64
+    fakeregfile_64x64 u_macro (
+      .rclk(clk),
+      .ren_in(read_enable),
+      .raddr_in(read_addr),
+      .rdata_out(read_data),
+      .wclk(clk),
+      .wen_in(write_enable),
+      .waddr_in(write_addr),
+      .wdata_in(write_data),
+      .wmask_in(write_mask)
+    );
+  end else begin : g_128
+    fakeregfile_128x64 u_macro (
+      .rclk(clk),
+      .ren_in(read_enable),
+      .raddr_in(read_addr),
+      .rdata_out(read_data),
+      .wclk(clk),
+      .wen_in(write_enable),
+      .waddr_in(write_addr),
+      .wdata_in(write_data),
+      .wmask_in(write_mask)
+    );
+  end
+
+endmodule
