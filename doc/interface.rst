@@ -519,10 +519,16 @@ be held low for its minimum length with its clock running:
      - both of the above
      - both effects
 
-A core reset alone leaves the register-port side running: a register access
-in progress waits until the core is out of reset and is then carried out. A
+A core reset alone leaves the register-port side running. A register access
+that the core side has not yet acknowledged waits until the core is out of
+reset and is then carried out. An access whose acknowledge was already on its
+way may complete with the core in reset; a write acknowledged so is lost,
+because the core reset returns the registers to their reset values. A
 register-port reset alone leaves the core running: a core-side access that was
 started is finished, and its acknowledge is discarded.
+
+The intake never stops between the four quads of a clear or a resolve, so a
+register write waits for a whole clear or resolve.
 
 ``quad_ready`` stays low while ``rst_n`` is low and for up to four cycles
 after it rises. ``reg_ack`` stays low while ``reg_rst_n`` is low.

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design
+work began, and each fault was shown with a failing case. Every row below
+gives that case, the fix that the specification now makes, and the bench run
+or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 28 30 22 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - high
+     - An opaque write to a quad, then a quad elsewhere, then a second write
+       to the first quad. The second write reads the macros before the first
+       has written them, and forwarding from the MAT output alone gave it
+       stale pixels. Every distance from 1 to 7 fails the same way.
+     - Every stage from BL1 to WR+2 keeps its quad's address, mask and planes.
+       In RDT the scoreboard picks the youngest older quad to the same quad
+       address and registers a one-hot select, and MAT muxes from that stage.
+     - hazards run, every pair of operations at distances 1 to 7, and the
+       pipeline model under ``make model``
+     - planned
+   * - R2
+     - high
+     - Two quads of one block, two or three cycles apart, each give a pixel a
+       third fragment. With the block state passed only to the next MAT, the
+       second quad took another pool slot. The first quad's plane 2 data was
+       lost and a slot leaked.
+     - The block state lives in the tag flops. MAT reads it by tag slot and
+       writes it at the end of its cycle, so each quad sees what the quad
+       before it left. The pool write address is taken from that state in MAT.
+     - hazards run, such pairs at distances 1 to 3, and the pipeline model
+     - planned
+   * - R3
+     - high
+     - An opaque write covering all four samples of one pixel of an expanded
+       block. The slot rule puts them all in slot 0, so samples 1 to 3 kept
+       their old colors when the four planes were written back as samples.
+     - A quad of an expanded block takes the identity rule in MAT. Sample s
+       stays in slot s, with no color match and no freeing.
+     - expand run, opaque writes and blends to expanded blocks checked sample
+       by sample
+     - planned
+   * - R4
+     - high
+     - Blends of one fragment to one quad, back to back. The younger waited
+       for the older's merged planes and ran at one quad in five cycles
+       instead of one a cycle.
+     - Lane results are merged by slot into every plane register from BL1 to
+       MRG that holds the same quad address. BL2 takes its destination from
+       the lane result register through a bypass whose select BL1 registers,
+       so the whole destination-dependent blend is a one-cycle loop. Only an
+       opaque write, clear or resolve directly behind a blend to the same
+       quad waits, for at most three cycles.
+     - peak run (``opaque_throughput_pct`` with back-to-back blends to one
+       quad) and workload run (``blend_throughput_pct`` and ``HOLD_COUNT``),
+       both at 95 or more
+     - planned
+   * - R5
+     - medium
+     - A block that once held a third fragment kept its pool slot after
+       opaque writes left one fragment a pixel. Sixteen such blocks filled
+       the pool, and every block evicted after that came back expanded for
+       good.
+     - The tags keep the highest slot in use of each quad, and a block's
+       planes in use follow their maximum. The pool slot is returned once
+       planes in use fall to two, and a fill compresses an expanded block
+       again when its planes fit.
+     - expand run, slot return after an overwrite and a refill of an
+       expanded block in compressed form
+     - planned
+   * - R6
+     - high
+     - A core reset while the units are idle. Their clock gates were closed,
+       so the synchronous reset never reached the valid, dirty and pool flops
+       of the tags, and one pool slot could end up in two blocks.
+     - ``rop_clock_gate`` opens while its domain's reset is asserted. The
+       minimum reset lengths count the two synchronizer stages and the gate's
+       enable flop and latch.
+     - resets run at the minimum lengths with every unit idle and valid tags
+       before the reset, on RTL and on the netlist, and the four-state reset
+       check
+     - planned
+   * - R7
+     - high
+     - A clear or resolve of a block one cycle before or after a quad to
+       another quad of the same block. The scoreboard compared single quad
+       addresses, so the quad wrote over the clear, or the resolve read a
+       quad before it was written.
+     - The intake splits a clear or resolve into its four quads on
+       consecutive cycles. Each is ordered against the other quads of its
+       quad address like any other quad, and a resolve quad waits for final
+       colors.
+     - hazards run, clear and resolve before and after each quad of their
+       block at distances 1 to 7
+     - planned
+   * - R8
+     - high
+     - An expanded-block quad with two reads outstanding is replayed, or the
+       core is reset with reads outstanding. The staging entries were freed
+       and reused, and the late responses wrote over another block's beats.
+     - The replay cannot happen, because an expanded-block quad sends its
+       reads only after the older quads have drained, and nothing younger
+       can cancel it. A staging entry with a read outstanding is freed only by
+       its response. After a core reset the credit count is zero until the L2
+       side, with no response left in its pipeline, returns credits, and
+       responses that arrive during the reset are dropped.
+     - message model under ``make model`` with a core reset, resets run with
+       fills and expanded-block reads outstanding, and expand run with an
+       expanded-block quad directly behind a quad that expands another block
+     - planned
+   * - R9
+     - medium
+     - A write to ``BLEND_STATE`` lands while a blend of twelve fragments
+       holds BL1, so one pixel is blended under two states. A write to
+       ``RESOLVE_BASE`` between the two beats of a resolve splits the block
+       over two surfaces.
+     - A register write is applied at a quad boundary. The intake stops, the
+       pipeline drains, and the write is applied and then acknowledged. The
+       intake never stops between the four quads of a clear or resolve.
+     - registers run, writes to every register during multi-pass blends,
+       clears and resolves
+     - planned
+   * - R10
+     - medium
+     - A blend of 16 fragments on four lanes held BL1 for four cycles and
+       wrote in cycle 12, beyond the bound of ten cycles from transfer to
+       write.
+     - TAG drives the macro read addresses in its own cycle, and the lanes
+       use BL1 for dispatch and source terms and BL2 for the rest. A quad
+       writes 6 + c cycles after its transfer, at most 10 with four lanes.
+       Extra lane passes with fewer lanes are stated as contention.
+     - latency assertion in every bench run, for every quad that nothing
+       holds
+     - planned
+   * - R11
+     - high
+     - Sign-off adds ``power.macro_mw`` to the power in the macros' Liberty,
+       which already gives about 5.4 mW of clock energy for each 1R1W macro
+       at 1 GHz. The power and IR runs would have counted about 84 mW of
+       macros against the required 33 mW.
+     - The locked 3 mW and 6 mW stand. The flow writes a run-time copy of
+       each macro's Liberty with its internal power removed and names it for
+       the power and IR runs, so each macro counts the required figure,
+       marked as an estimate.
+     - sign-off power and IR runs on the workload activity with those
+       copies, macro power 33 mW
+     - planned
+   * - R12
+     - medium
+     - The locked ceiling of 100,000 cells with sign-off's size ratio of 1.5
+       passes 150,000 synthesized cells, three times the estimate of 50,000
+       placed instances.
+     - None to the ceiling, which is twice the estimate because synthesis
+       settings alone move the count by half. ``BLEND_LANES`` is set at the
+       first synthesis to come nearest 50,000 placed instances, and the
+       README gives the count against 50,000.
+     - first synthesis cell count and placed instance count, each against
+       50,000
+     - planned

@@ -1,0 +1,373 @@
+Floorplan and clocking
+======================
+
+``rop_slice`` is placed as one flat block with an L-shaped outline. The depth
+unit of the same partition takes the notch at the northeast corner, and the
+quads that it hands over enter on the notch's two inner edges. From the inner
+corner of the notch the data flow runs east into the cache macros in the long
+arm, north into the blend lanes in the short arm, and west to the L2 port at
+the south edge.
+
+Outline
+-------
+
+The bounding box is W wide and H high, with W = 2H. The notch spans x from
+0.6W to W and y from 0.5H to H. The long arm is the south half at full width,
+and the short arm is the northwest part, 0.6W by 0.5H. The core is the L::
+
+    core area = W H - (0.4 W)(0.5 H) = 0.8 W H = 0.4 W^2
+
+The outline is fixed at RTL freeze for a utilization of 54% of the L. For a
+total cell and macro area A::
+
+    0.54 * 0.4 W^2 = A,   so   W = sqrt(2.5 A / 0.54)   and   H = W / 2
+
+H is rounded up to an even number of rows (0.270 um). W = 2H is then a whole
+number of sites (0.054 um), and the notch edges fall on whole rows and sites.
+Die and core share the outline, so that the notch edges meet the depth unit
+with no gap.
+
+The database holds the bounding box with the notch blocked, so a utilization
+report over the box reads 0.8 times the figure over the L (43% for 54%). The
+project's floorplan check measures over the L.
+
+The macro area is fixed by the kit's abstracts: five 64x64 register files of
+8.36 by 28.0 um, four 128x64 register files of 8.36 by 33.6 um and the 64x256
+staging RAM of 33.25 by 46.8 um. The cell area comes from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - estimate
+     - at RTL freeze
+   * - standard-cell area
+     - 8,000 um2
+     -
+   * - macro area
+     - 3,850 um2
+     - 3,850 um2
+   * - A
+     - 11,850 um2
+     -
+   * - rows
+     - 434
+     -
+   * - H
+     - 117.18 um
+     -
+   * - W
+     - 234.36 um
+     -
+   * - notch (width by height)
+     - 93.74 by 58.59 um
+     -
+   * - core area of the L
+     - 21,970 um2
+     -
+   * - utilization of the L
+     - 53.9%
+     -
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - reason
+   * - at the notch's inner corner
+     - quad pins, ``rop_intake``, ``rop_tags``, ``rop_scoreboard``
+     - the quads arrive here, and the tag result drives the address of every
+       macro
+   * - long arm, from just west of the inner corner to the east edge
+     - the nine cache macros in one row, with the RDT and MRG flops in the
+       band north of the row
+     - the 576-bit read and write buses between the macros and their flops
+       stay short
+   * - around the inner corner
+     - ``rop_frag_match``
+     - it lies between the macros' read data and the blend lanes
+   * - short arm, southeast part
+     - ``rop_blend_dispatch``, ``rop_blend_lane``, ``rop_blend_collect``
+     - the read-modify-write loop crosses the inner corner once each way
+   * - long arm, west part, along the south edge
+     - ``u_staging``, ``rop_l2_port``, ``rop_resolve``, L2 pins
+     - the L2 budgets need the L2 flops at the pins, and the 256-bit buses
+       stay clear of the notch
+   * - west edge
+     - the register-port side of the handshake, register, reset and scan
+       pins
+     - the 2.5 ns budgets allow the longest way from the inner corner
+
+Macros
+------
+
+Every macro has all of its signal pins on one edge, on M4. In R0 that is the
+west edge and in MY the east edge. Macros are placed in R0 or MY only.
+
+The cache row runs from west to east as follows: a channel, ``u_mask`` (R0),
+then the pairs of plane 0, plane 1, pool plane 2 and pool plane 3. Each pair is
+its ``_lo`` macro in MY and its ``_hi`` macro in R0, facing one common channel
+of 10 um, and the backs of neighbouring macros abut. Nine macros of 8.36 um and
+five channels make the row 125.2 um long. It is placed flush with the south and
+east edges of the long arm, so that no narrow strip of rows is left beside or
+below it. For the estimated outline it begins about 31 um west of the inner
+corner, and a band of about 25 um remains between its top and the notch's south
+edge. The macros read for every quad (mask and plane 0) are nearest the inner
+corner, and the pool macros, read only for blocks with three or more planes,
+are farthest.
+
+The macro inputs need 50 ps of hold at every corner, which a nearby flop does
+not give. Each input is expected to take about five hold buffers, and the
+channels are sized to hold them next to the pins.
+
+``u_staging`` is placed in MY at the west end of the south edge, flush with the
+west edge, with its pins facing east into a channel of 10 um towards
+``rop_l2_port``.
+
+Pins
+----
+
+Pins on vertical edges use the horizontal layers M4 and M6, and pins on
+horizontal edges the vertical layers M5 and M7. Each edge alternates between
+its two layers, with at most one pin every four tracks of a layer (0.192 um on
+M4 and M5, 0.256 um on M6 and M7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - edge length used
+   * - notch's west edge, next to the inner corner
+     - ``quad_color``
+     - 128
+     - 14 um
+   * - notch's south edge, next to the inner corner
+     - ``clk`` (nearest the corner), ``quad_valid``, ``quad_ready``,
+       ``quad_op``, ``quad_addr``, ``quad_coverage``
+     - 47
+     - 5 um
+   * - south edge, from the staging channel to x = 0.6W
+     - ``l2_`` ports
+     - 556
+     - 61 um
+   * - west edge, north of ``u_staging``
+     - ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_`` ports, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - 112
+     - 12 um
+
+In the estimated outline the L2 pins have about 97 um of the south edge
+between the staging channel and x = 0.6W.
+
+Routing layers
+--------------
+
+Signals and clocks are routed on M1 to M7. M8 and M9 carry only power. The
+notch has a routing obstruction on every layer from M1 to M9 and a placement
+blockage, and no cell, wire or pin of the slice lies in it. The block's LEF
+abstract carries the same obstruction.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+   * - M1, M2
+     - horizontal
+     - rails along every row
+   * - M5
+     - vertical
+     - straps over the L, and over every macro to reach its M4 supply pins
+   * - M6
+     - horizontal
+     - straps
+   * - M7
+     - vertical
+     - straps
+   * - M8
+     - horizontal
+     - mesh, a VDD and a VSS strap side by side under every bump row
+   * - M9
+     - vertical
+     - mesh, a VDD and a VSS strap side by side under every bump column
+
+Bumps sit over the block at 50 um pitch, centred at (25 + 50i, 25 + 50j) um
+from the southwest corner of the bounding box. A bump is VDD where i + j is
+even and VSS where it is odd, so both nets alternate along every row and
+column, and every bump has a strap of its own net on M8 and on M9 beneath it.
+Bumps over the notch belong to the depth unit. For the estimated outline eight
+bump sites fall on the L, four of each net.
+
+Each bump is modelled as several source points along the M9 strap of its net
+under the bump's pad. M9 is thin, and a single point would force the whole bump
+current through one via stack.
+
+IR budget
+---------
+
+The static drop may reach 3% of the supply on each rail at 1.25 times
+full-load power. Static drop is linear in current, so the limit becomes 2.4% at
+full-load power, and the IR run checks that figure at the power of the
+workload run.
+
+The macros count at full rate as follows. These figures are estimates, and so
+is every drop figure that rests on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - power each
+     - total
+   * - fakeregfile_64x64, fakeregfile_128x64 (1R1W)
+     - 9
+     - 3 mW
+     - 27 mW
+   * - fakeram7_64x256 (staging buffer)
+     - 1
+     - 6 mW
+     - 6 mW
+   * - all macros
+     - 10
+     -
+     - 33 mW
+
+Sign-off adds these figures to the power that each macro's Liberty already
+gives. The kit's 1R1W views carry internal energy on every edge of both of
+their clock pins, about 5.4 mW a macro at 1 GHz, which would put the macros
+near 84 mW in all. The power and IR runs therefore use a run-time copy of each
+macro's Liberty with its internal power removed, so that the macros total
+33 mW.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - pin
+     - loads
+   * - ``clk``
+     - 1000 ps, 10 ns in shift mode
+     - notch's south edge, next to the inner corner
+     - every flop and macro but the register-port side of the handshake
+   * - ``reg_clk``
+     - 5000 ps, 10 ns in shift mode
+     - west edge
+     - the register-port side of the handshake
+
+``clk`` enters next to the inner corner so that its tree spreads west along the
+long arm and north into the short arm without going round the notch. The inner
+corner is also where the tags, the match logic and the lanes meet.
+
+The macros' clock pins are disconnected before clock tree synthesis and hung on
+the register tree afterwards. The tree builder would otherwise put them on a
+macro tree of their own, balanced apart from the flops that talk to them, and
+the skew would be paid for in hold buffers.
+
+The clock gates (``rop_clock_gate``) sit at unit level, each placed near its
+loads, and each enable comes from a flop one cycle ahead. A gate's clock
+arrives earlier than its flops' clock by the delay of the subtree below it, and
+that difference is taken from the enable's cycle, so the subtree is kept short.
+Gates near the root would need enable paths across the block at 1 GHz. Each
+gate opens while its domain's reset is asserted, and its test enable is
+``scan_en``.
+
+``clk`` and ``reg_clk`` are asynchronous. Every path between them either
+enters a ``rop_sync`` first stage or carries held address, data or read data,
+which the receiving side samples only after the synchronized request or
+acknowledge. Each such path, and each reset pin into its synchronizer, is
+bounded by a maximum delay of 1 ns without clock latency and has no hold
+check.
+
+Timing budget
+-------------
+
+Setup uncertainty is 30 ps on ``clk`` and 150 ps on ``reg_clk``, and hold
+uncertainty is 8 ps on both. Cells and nets take 5% derates, early and late,
+and the macros 10%, since their views are typical only. Port budgets count from
+the mean clock arrival at the registers. The figures below assume a scan flop
+at SS with about 80 ps from clock to output and 30 ps of setup, and divide what
+is left by 1.05 for the late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - fixed parts (ps)
+     - left for logic and wire
+   * - quad inputs to the IN register
+     - 1000 - 400 input delay - 30 - 30
+     - about 515 ps
+   * - ``quad_ready`` flop to pin
+     - 1000 - 400 output delay - 30 - 80
+     - about 465 ps
+   * - L2 inputs to their flops
+     - 1000 - 500 input delay - 30 - 30
+     - about 420 ps
+   * - L2 request flops to pins
+     - 1000 - 500 output delay - 30 - 80
+     - about 370 ps
+   * - register port, in and out
+     - 5000 - 2500 - 150 - 30 or 80
+     - about 2,200 ps
+   * - TAG to the macro pins
+     - 1000 - 30 - 80 - 55 (50 ps setup, derated)
+     - about 795 ps
+   * - macro read data to the RDT flops
+     - 1000 - 30 - 240 (218 ps read, derated) - 30
+     - about 665 ps
+   * - BL2 loop
+     - 1000 - 30 - 80 - 30
+     - about 820 ps
+
+The quad and L2 ports leave room only for the pin wire and a buffer, so no
+logic stands between these pins and their flops. In shift mode every port has
+3 ns in and out of a 10 ns period, which is not critical.
+
+The TAG path is the 24-bit compare against 32 tags, the encode of the hit slot,
+the selection of address and enables (quad, miss sequencing, fill), and the
+buffered wire to the far end of the 125 um row. The pool macros, being
+farthest, take the longest wire.
+
+The RDT capture has slack to spare. The RDT flops are therefore placed for the
+MAT paths that leave them, and the channels keep their room for hold buffers.
+
+The BL2 loop is the critical path of the design. In one cycle it runs from the
+lane result register through the bypass mux (the ``BLEND_LANES`` results and
+the destination from BL1, with a registered select), the destination-dependent
+factors, both 8 by 9-bit multiplies, the add with the rounding constant, the
+shift and the clamp, back to the lane result register. About 820 ps is 20 to 25
+gate levels at SS. The lanes are kept tightly grouped so that the bypass wire
+between lanes stays short, and this loop is the first user of SLVT cells.
+
+Threshold voltage mix
+---------------------
+
+Synthesis maps to LVT cells. Timing repair may swap cells to SLVT, which may
+make up at most 25% of the placed instances. LVT is unrestricted.
+
+Scan
+----
+
+After synthesis every flop is replaced by an SDFH scan flop and stitched by
+the flow's own script, because the tool's scan replacement fails on ASAP7.
+There are 16 chains. Chains 0 to 14 hold the ``clk`` flops, divided by
+placement into 15 regions of nearly equal flop count and ordered by placement
+within each. Chain 15 holds the ``reg_clk`` flops. No chain ends on a
+synchronizer's first stage, since that flop captures an asynchronous input and
+its value cannot be predicted. Shift runs at 100 MHz with ``scan_en`` and
+``test_mode`` high, and in test mode the resets come straight from the pins.
