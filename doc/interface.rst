@@ -530,8 +530,12 @@ started is finished, and its acknowledge is discarded.
 The intake never stops between the four quads of a clear or a resolve, so a
 register write waits for a whole clear or resolve.
 
-``quad_ready`` stays low while ``rst_n`` is low and for up to four cycles
-after it rises. ``reg_ack`` stays low while ``reg_rst_n`` is low.
+Because each reset passes a two-flop synchronizer, the outputs follow it a
+few edges late. ``quad_ready`` is low at the latest from the third rising edge
+of ``clk`` after ``rst_n`` falls, until up to four cycles after it rises. A
+quad transferred before that edge is dropped by the reset. ``reg_ack`` is low
+at the latest from the third rising edge of ``reg_clk`` after ``reg_rst_n``
+falls, and stays low until the first request after the reset.
 
 During a core reset and after it, the L2 side must return no credit until no
 response to the slice is left in its pipeline; responses that arrive during

@@ -11,6 +11,7 @@ module rop_cache_data
   input  logic [1:0]               read_quad,
   input  logic [2:0]               read_planes,
   input  logic [POOL_W-1:0]        read_pool_slot,
+  input  logic                     hold,
 
   // read data registers, loaded at the end of RDT and while a quad waits in MAT
   input  logic                     capture_enable,
@@ -68,18 +69,57 @@ module rop_cache_data
   logic [QUAD_PLANES_W-1:0] read_data;
   logic [63:0]              mask_bits;
 
+  logic                     held_stale;
+  logic [TAG_W-1:0]         held_tag;
+  logic [1:0]               held_index;
+  logic [2:0]               held_count;
+  logic [POOL_W-1:0]        held_pool;
+  logic                     reread;
+  logic [TAG_W-1:0]         track_tag;
+  logic [1:0]               track_index;
+  logic                     track_write;
+
   logic                     engine_read;
   logic                     engine_odd;
   logic                     odd;
   logic                     load;
   logic                     base_clk;
 
-  // read port, engine when it reads
-  assign read_enable = read || cache_rd_valid;
-  assign read_tag = cache_rd_valid ? cache_rd_tag_slot : read_slot;
-  assign read_index = cache_rd_valid ? cache_rd_quad : read_quad;
-  assign read_count = cache_rd_valid ? cache_rd_planes : read_planes;
-  assign read_pool = cache_rd_valid ? cache_rd_pool_slot : read_pool_slot;
+  // The macro output holds a quad's data while it waits in RDT. A write to the same quad in
+  // that time is not seen by forwarding once the writer has passed WR+2, so the quad reads
+  // again in the next cycle that it still waits, with the planes that the write left.
+  assign track_tag = read ? read_slot : held_tag;
+  assign track_index = read ? read_quad : held_index;
+  assign track_write = write && write_slot == track_tag && write_quad == track_index;
+  assign reread = hold && held_stale;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_stale <= 1'b0;
+    end else begin
+      held_stale <= (read || hold) && track_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      held_tag <= read_slot;
+      held_index <= read_quad;
+      held_count <= read_planes;
+      held_pool <= read_pool_slot;
+    end
+    if ((read || hold) && track_write) begin
+      held_count <= {1'b0, write_highest} + 3'd1;
+      held_pool <= write_pool_slot;
+    end
+  end
+
+  // read port: engine, quad in TAG, or quad waiting in RDT
+  assign read_enable = read || cache_rd_valid || reread;
+  assign read_tag = cache_rd_valid ? cache_rd_tag_slot : reread ? held_tag : read_slot;
+  assign read_index = cache_rd_valid ? cache_rd_quad : reread ? held_index : read_quad;
+  assign read_count = cache_rd_valid ? cache_rd_planes : reread ? held_count : read_planes;
+  assign read_pool = cache_rd_valid ? cache_rd_pool_slot : reread ? held_pool : read_pool_slot;
 
   // write port, engine when it writes
   assign write_enable = write || cache_wr_valid;

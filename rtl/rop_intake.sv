@@ -12,6 +12,7 @@ module rop_intake
   input  logic [QUAD_COLOR_W-1:0] quad_color,
   input  logic [15:0]             quad_coverage,
   output logic                    quad_event,
+  input  logic                    stop,
 
   // TAG stage register
   output logic                    tag_valid,
@@ -19,6 +20,7 @@ module rop_intake
   output logic [QUAD_ADDR_W-1:0]  tag_addr,
   output logic [QUAD_COLOR_W-1:0] tag_color,
   output logic [15:0]             tag_coverage,
+  output logic [BLOCK_ADDR_W-1:0] next_tag_block,
   output logic                    tag_first,
   output logic                    tag_fresh,
   input  logic                    tag_advance,
@@ -101,7 +103,7 @@ module rop_intake
       quad_event <= 1'b0;
     end else begin
       split_left <= next_split_left;
-      quad_ready <= next_split_left == 2'd0 && next_count != 4'(DEPTH);
+      quad_ready <= next_split_left == 2'd0 && next_count != 4'(DEPTH) && !stop;
       quad_event <= transfer;
     end
   end
@@ -194,6 +196,8 @@ module rop_intake
       tag_first <= entry_first[issue_pointer[INDEX_W-1:0]];
     end
   end
+
+  assign next_tag_block = tag_load ? entry_addr[issue_pointer[INDEX_W-1:0]][QUAD_ADDR_W-1:2] : tag_addr[QUAD_ADDR_W-1:2];
 
   // a quad that enters TAG in the cycle after its IN cycle (latency assertion only)
   always_ff @(posedge clk) begin

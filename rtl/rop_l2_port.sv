@@ -39,9 +39,10 @@ module rop_l2_port
   input  logic [BLOCK_ADDR_W-1:0] exp_write_block,
   input  logic [1:0]           exp_write_quad,
   input  logic [QUAD_PLANES_W-1:0] exp_write_planes,
+  input  logic                 resolve_next,
+  input  logic [QUAD_ADDR_W-2:0] resolve_next_beat,
   input  logic                 resolve_valid,
-  input  logic [BLOCK_ADDR_W-1:0] resolve_block,
-  input  logic [1:0]           resolve_quad,
+  input  logic                 resolve_odd,
   input  logic [QUAD_COLOR_W-1:0] resolve_pixels,
   output logic                 resolve_ready,
   output logic                 writes_idle,
@@ -212,7 +213,7 @@ module rop_l2_port
   // clock gates
   // The buffer gate opens on the WR-stage valids themselves, because nothing tells the port
   // a cycle earlier that a write is coming.
-  assign buffer_enable = exp_write_valid | resolve_valid | buffer_valid[1];
+  assign buffer_enable = exp_write_valid | resolve_valid | resolve_next | buffer_valid[1];
   assign engine_enable = engine_busy | command_accept;
   assign queue_enable = engine_busy | buffer_valid[0];
 
@@ -332,9 +333,14 @@ module rop_l2_port
     end
   end
 
-  assign resolve_beat = resolve_valid && resolve_quad[0];
+  assign resolve_beat = resolve_valid && resolve_odd;
   assign resolve_data = {resolve_pixels, half_pixels};
-  assign resolve_addr = resolve_base + L2_ADDR_W'({resolve_block, resolve_quad[1]});
+  // the beat address is summed while the resolve quad is in MRG
+  always_ff @(posedge buffer_clk) begin
+    if (resolve_next) begin
+      resolve_addr <= resolve_base + L2_ADDR_W'(resolve_next_beat);
+    end
+  end
   assign shifted_valid = buffer_push ? {1'b0, buffer_valid[1]} : buffer_valid;
 
   always_comb begin
@@ -373,7 +379,7 @@ module rop_l2_port
         buffer_addr[1] <= resolve_addr;
       end
     end
-    if (resolve_valid && !resolve_quad[0]) begin
+    if (resolve_valid && !resolve_odd) begin
       half_pixels <= resolve_pixels;
     end
   end

@@ -30,6 +30,7 @@ module rop_reg_cdc (
   logic   request_next;
   logic   ack_sync;
   logic   core_in_reset;
+  logic   ack;
 
   // crossings
   rop_sync u_request_sync (
@@ -91,13 +92,16 @@ module rop_reg_cdc (
     if (reg_reset) begin
       state <= IDLE;
       request <= 1'b0;
-      reg_ack <= 1'b0;
+      ack <= 1'b0;
     end else begin
       state <= state_next;
       request <= request_next;
-      reg_ack <= state_next == DONE || state_next == RETURN;
+      ack <= state_next == DONE || state_next == RETURN;
     end
   end
+
+  // the acknowledge drops with the synchronized reset rather than one edge after it
+  assign reg_ack = ack && !reg_reset;
 
   // held request, read by the core while its request is high
   always_ff @(posedge reg_clk) begin

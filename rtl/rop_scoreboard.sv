@@ -33,6 +33,7 @@ module rop_scoreboard
   output logic                    tag_write_hint,
   output logic [TAG_W-1:0]        tag_write_hint_slot,
   output logic                    tag_write,
+  output logic                    tag_write_tag,
   output logic [TAG_W-1:0]        tag_write_slot,
   output logic                    tag_write_valid,
   output logic [BLOCK_ADDR_W-1:0] tag_write_block,
@@ -58,6 +59,7 @@ module rop_scoreboard
 
   // cache data
   output logic                    macro_read,
+  output logic                    macro_hold,
   output logic                    capture_enable,
   output logic                    capture,
   output logic                    capture_odd,
@@ -144,6 +146,7 @@ module rop_scoreboard
   logic [QUAD_ADDR_W-1:0]  rdt_addr;
   logic [TAG_W-1:0]        rdt_slot;
   logic                    rdt_expanded;
+  logic                    rdt_read;
   logic                    mat_wait;
   logic [4:0]              mat_match;
   logic [1:0]              bl1_op;
@@ -163,6 +166,9 @@ module rop_scoreboard
   logic                    rdt_free;
   logic                    cancel;
   logic                    commit;
+  logic                    expand_seen;
+  logic [TAG_W-1:0]        last_slot;
+  logic                    lookup_stale;
   logic                    drained;
 
   logic [5:0]              older;
@@ -186,11 +192,11 @@ module rop_scoreboard
   assign tag_expanded = hit_expanded && tag_op != OP_CLEAR;
 
   assign plain_hold = expanded_busy
-                      || (apply_req && tag_first)
+                      || lookup_stale
                       || (tag_op == OP_RESOLVE && tag_first && !resolve_ready);
 
   // stage movement
-  assign mat_go = mat_valid && !mat_wait && (!bl1_valid || bl1_last);
+  assign mat_go = mat_valid && !mat_wait && (!bl1_valid || bl1_last) && !cancel;
   assign rdt_go = rdt_valid && (!mat_valid || mat_go);
   assign rdt_free = !rdt_valid || rdt_go;
 
@@ -199,13 +205,40 @@ module rop_scoreboard
 
   assign macro_read = tag_advance && !tag_expanded && tag_op != OP_CLEAR;
   assign touch = tag_advance;
+  assign macro_hold = rdt_valid && !rdt_go && rdt_read;
 
-  // a third plane with no pool slot free cancels MAT, RDT and TAG
-  assign cancel = mat_go && match_expand;
+  // A third plane with no pool slot free cancels MAT, RDT and TAG one cycle later, so that no
+  // stage or intake enable waits for the slot rule. The quad that expands leaves MAT as a bubble,
+  // and the younger quads that moved up behind it are the ones cancelled.
+  assign expand_seen = mat_go && match_expand;
   assign commit = mat_go && !match_expand;
-  assign bl1_load = commit;
-  assign retire = commit;
+  assign bl1_load = mat_go;
   assign replay = cancel;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cancel <= 1'b0;
+      retire <= 1'b0;
+    end else begin
+      cancel <= expand_seen;
+      retire <= commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mat_go) begin
+      last_slot <= mat_slot;
+    end
+  end
+
+  // tag compares are registered, so a tag written by the sequencer is seen one cycle later
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_stale <= 1'b0;
+    end else begin
+      lookup_stale <= state == EVICT || ((state == FILL || state == EXPAND) && cmd_done);
+    end
+  end
 
   assign drained = !rdt_valid && !mat_valid && !bl1_valid && !bl2_valid && !mrg_valid && !wr_valid && writes_idle;
 
@@ -253,7 +286,7 @@ module rop_scoreboard
     end else begin
       rdt_valid <= !cancel && (tag_advance || (rdt_valid && !rdt_go));
       mat_valid <= next_mat_valid;
-      bl1_valid <= bl1_load || (bl1_valid && !bl1_last);
+      bl1_valid <= commit || (bl1_valid && !bl1_last);
       bl2_valid <= bl1_valid && bl1_last;
       mrg_valid <= bl2_valid;
       wr_valid <= mrg_valid;
@@ -279,6 +312,7 @@ module rop_scoreboard
       rdt_addr <= tag_addr;
       rdt_slot <= hit_slot;
       rdt_expanded <= tag_expanded;
+      rdt_read <= macro_read;
     end
     if (rdt_go) begin
       mat_op <= rdt_op;
@@ -407,7 +441,7 @@ module rop_scoreboard
 
   always_ff @(posedge clk) begin
     if (cancel) begin
-      sequence_slot <= mat_slot;
+      sequence_slot <= last_slot;
     end else if (state == RUN) begin
       sequence_slot <= hit_slot;
     end else if (state == MISS_DRAIN) begin
@@ -510,6 +544,7 @@ module rop_scoreboard
     endcase
   end
 
+  assign tag_write_tag = state == EVICT || state == FILL || state == EXPAND;
   assign tag_write_hint = mat_valid || state == EVICT || state == FILL || state == EXPAND;
   assign tag_write_hint_slot = mat_valid ? mat_slot : sequence_slot;
 
@@ -518,8 +553,8 @@ module rop_scoreboard
   assign pool_return = (commit && match_pool_return) || (state == EVICT && state_valid && state_pool_valid);
   assign pool_return_slot = state_pool_slot;
 
-  // register writes wait for an empty pipeline at a quad boundary
-  assign apply_grant = apply_req && state == RUN && drained && (tag_valid ? tag_first : intake_idle);
+  // register writes wait until every transferred quad has left the pipeline
+  assign apply_grant = apply_req && state == RUN && drained && !tag_valid && intake_idle;
 
   // counter events
   always_ff @(posedge clk) begin
@@ -530,7 +565,7 @@ module rop_scoreboard
     end else begin
       miss_event <= state == MISS_DRAIN && !cancel && drained;
       expand_event <= state == EXPAND && cmd_done;
-      hold_event <= state == RUN && tag_valid && !tag_advance && !cancel && (plain_hold || (hit && !tag_expanded));
+      hold_event <= (mat_valid && mat_wait) || (state == RUN && tag_valid && expanded_busy);
     end
   end
 

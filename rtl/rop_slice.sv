@@ -52,6 +52,7 @@ module rop_slice
   logic [QUAD_ADDR_W-1:0]   tag_addr;
   logic [QUAD_COLOR_W-1:0]  tag_color;
   logic [15:0]              tag_coverage;
+  logic [BLOCK_ADDR_W-1:0]  next_tag_block;
   logic                     tag_first;
   logic                     tag_fresh;
   logic                     tag_advance;
@@ -79,6 +80,7 @@ module rop_slice
   logic                     tag_write_hint;
   logic [TAG_W-1:0]         tag_write_hint_slot;
   logic                     tag_write;
+  logic                     tag_write_tag;
   logic [TAG_W-1:0]         tag_write_slot;
   logic                     tag_write_valid;
   logic [BLOCK_ADDR_W-1:0]  tag_write_block;
@@ -95,6 +97,7 @@ module rop_slice
 
   // stages
   logic                     macro_read;
+  logic                     macro_hold;
   logic                     capture_enable;
   logic                     capture;
   logic                     capture_odd;
@@ -272,11 +275,13 @@ module rop_slice
     .quad_color(quad_color),
     .quad_coverage(quad_coverage),
     .quad_event(quad_event),
+    .stop(apply_req),
     .tag_valid(tag_valid),
     .tag_op(tag_op),
     .tag_addr(tag_addr),
     .tag_color(tag_color),
     .tag_coverage(tag_coverage),
+    .next_tag_block(next_tag_block),
     .tag_first(tag_first),
     .tag_fresh(tag_fresh),
     .tag_advance(tag_advance),
@@ -290,7 +295,7 @@ module rop_slice
     .reset(core_reset),
     .scan_en(scan_en),
     .lookup_valid(tag_valid),
-    .lookup_block(tag_addr[QUAD_ADDR_W-1:2]),
+    .next_block(next_tag_block),
     .hit(hit),
     .hit_slot(hit_slot),
     .hit_expanded(hit_expanded),
@@ -310,6 +315,7 @@ module rop_slice
     .write_hint(tag_write_hint),
     .write_hint_slot(tag_write_hint_slot),
     .write(tag_write),
+    .write_tag(tag_write_tag),
     .write_slot(tag_write_slot),
     .write_valid(tag_write_valid),
     .write_block(tag_write_block),
@@ -354,6 +360,7 @@ module rop_slice
     .tag_write_hint(tag_write_hint),
     .tag_write_hint_slot(tag_write_hint_slot),
     .tag_write(tag_write),
+    .tag_write_tag(tag_write_tag),
     .tag_write_slot(tag_write_slot),
     .tag_write_valid(tag_write_valid),
     .tag_write_block(tag_write_block),
@@ -375,6 +382,7 @@ module rop_slice
     .match_expand(match_expand),
     .match_count(match_count),
     .macro_read(macro_read),
+    .macro_hold(macro_hold),
     .capture_enable(capture_enable),
     .capture(capture),
     .capture_odd(capture_odd),
@@ -437,6 +445,7 @@ module rop_slice
     .read_quad(tag_addr[1:0]),
     .read_planes(hit_planes),
     .read_pool_slot(hit_pool_slot),
+    .hold(macro_hold),
     .capture_enable(capture_enable),
     .capture(capture),
     .capture_odd(capture_odd),
@@ -677,9 +686,10 @@ module rop_slice
     .exp_write_block(wr_addr[QUAD_ADDR_W-1:2]),
     .exp_write_quad(wr_addr[1:0]),
     .exp_write_planes(wr_planes),
+    .resolve_next(mrg_valid && mrg_resolve),
+    .resolve_next_beat(mrg_addr[QUAD_ADDR_W-1:1]),
     .resolve_valid(resolve_valid),
-    .resolve_block(wr_addr[QUAD_ADDR_W-1:2]),
-    .resolve_quad(wr_addr[1:0]),
+    .resolve_odd(wr_addr[0]),
     .resolve_pixels(wr_resolve_pixels),
     .resolve_ready(resolve_ready),
     .writes_idle(writes_idle),

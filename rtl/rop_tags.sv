@@ -7,7 +7,7 @@ module rop_tags
 
   // compare in TAG
   input  logic                    lookup_valid,
-  input  logic [BLOCK_ADDR_W-1:0] lookup_block,
+  input  logic [BLOCK_ADDR_W-1:0] next_block,
   output logic                    hit,
   output logic [TAG_W-1:0]        hit_slot,
   output logic                    hit_expanded,
@@ -31,6 +31,7 @@ module rop_tags
   input  logic                    write_hint,
   input  logic [TAG_W-1:0]        write_hint_slot,
   input  logic                    write,
+  input  logic                    write_tag,
   input  logic [TAG_W-1:0]        write_slot,
   input  logic                    write_valid,
   input  logic [BLOCK_ADDR_W-1:0] write_block,
@@ -58,6 +59,7 @@ module rop_tags
   logic [4:0]              age [TAGS];
   logic [POOL_SLOTS-1:0]   free;
 
+  logic [TAGS-1:0]         next_match;
   logic [TAGS-1:0]         match;
   logic [TAGS-1:0]         oldest;
   logic [2:0]              planes [TAGS];
@@ -74,10 +76,18 @@ module rop_tags
     assign planes[tag] = (top01 > top23 ? {1'b0, top01} : {1'b0, top23}) + 3'd1;
   end
 
-  // compare
+  // compare against the block that TAG holds next cycle, so that TAG starts from flops
   for (genvar tag = 0; tag < TAGS; tag++) begin : g_match
-    assign match[tag] = valid[tag] && block[tag] == lookup_block;
+    assign next_match[tag] = valid[tag] && block[tag] == next_block;
     assign oldest[tag] = age[tag] == 5'(TAGS - 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      match <= '0;
+    end else begin
+      match <= next_match;
+    end
   end
 
   assign hit = |match;
@@ -160,14 +170,17 @@ module rop_tags
     always_ff @(posedge entry_clk) begin
       if (reset) begin
         entry_valid <= 1'b0;
-      end else if (entry_write) begin
+      end else if (entry_write && write_tag) begin
         entry_valid <= write_valid;
       end
     end
 
+    // MAT rewrites the block state only, never the address or valid
     always_ff @(posedge entry_clk) begin
-      if (entry_write) begin
+      if (entry_write && write_tag) begin
         entry_block <= write_block;
+      end
+      if (entry_write) begin
         entry_dirty <= write_dirty;
         entry_expanded <= write_expanded;
         entry_highest <= write_highest;

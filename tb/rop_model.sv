@@ -41,363 +41,365 @@ package rop_model;
     logic [255:0] data;
   } unit_t;
 
-  // helpers on colors and states
+  // slot rules, formats and helpers, kept out of line so that callers stay small
+  class block_rules;
 
-  function automatic color_t sample_color(state_t st, int i);
-    return st.color[32*i +: 32];
-  endfunction
+    static function color_t sample_color(state_t st, int i);
+      return st.color[32*i +: 32];
+    endfunction
 
-  function automatic int sample_slot(state_t st, int i);
-    return int'(st.slot[2*i +: 2]);
-  endfunction
+    static function int sample_slot(state_t st, int i);
+      return int'(st.slot[2*i +: 2]);
+    endfunction
 
-  function automatic int pixel_slots(state_t st, int q, int p);
-    int n;
-    n = 0;
-    for (int s = 0; s < 4; s++) begin
-      if (sample_slot(st, 16*q + 4*p + s) + 1 > n) begin
-        n = sample_slot(st, 16*q + 4*p + s) + 1;
-      end
-    end
-    return n;
-  endfunction
-
-  function automatic int quad_planes(state_t st, int q);
-    int n;
-    n = 1;
-    for (int p = 0; p < 4; p++) begin
-      if (pixel_slots(st, q, p) > n) begin
-        n = pixel_slots(st, q, p);
-      end
-    end
-    return n;
-  endfunction
-
-  function automatic int block_planes(state_t st);
-    int n;
-    n = 1;
-    for (int q = 0; q < 4; q++) begin
-      if (quad_planes(st, q) > n) begin
-        n = quad_planes(st, q);
-      end
-    end
-    return n;
-  endfunction
-
-  function automatic int blend_factor(int code, color_t src, color_t dst, color_t k, int ch);
-    case (code)
-      0: return 0;
-      1: return 255;
-      2: return int'(src[31:24]);
-      3: return 255 - int'(src[31:24]);
-      4: return int'(dst[31:24]);
-      5: return 255 - int'(dst[31:24]);
-      6: return int'(k[8*ch +: 8]);
-      default: return 255 - int'(k[8*ch +: 8]);
-    endcase
-  endfunction
-
-  function automatic color_t blend_color(color_t src, color_t dst, logic [31:0] blend_state,
-                                          color_t k);
-    color_t result;
-    int fs;
-    int fd;
-    int value;
-    for (int ch = 0; ch < 4; ch++) begin
-      fs = blend_factor(int'(blend_state[2:0]), src, dst, k, ch);
-      fd = blend_factor(int'(blend_state[6:4]), src, dst, k, ch);
-      fs = fs + (fs >> 7);
-      fd = fd + (fd >> 7);
-      value = (int'(src[8*ch +: 8]) * fs + int'(dst[8*ch +: 8]) * fd + 128) >> 8;
-      if (value > 255) begin
-        value = 255;
-      end
-      result[8*ch +: 8] = value[7:0];
-    end
-    return result;
-  endfunction
-
-  function automatic color_t resolve_color(color_t s0, color_t s1, color_t s2, color_t s3);
-    color_t result;
-    int sum;
-    for (int ch = 0; ch < 4; ch++) begin
-      sum = int'(s0[8*ch +: 8]) + int'(s1[8*ch +: 8]) + int'(s2[8*ch +: 8])
-          + int'(s3[8*ch +: 8]) + 2;
-      result[8*ch +: 8] = 8'((sum >> 2) & 255);
-    end
-    return result;
-  endfunction
-
-  function automatic int lane_cycles(int fragments);
-    int c;
-    c = (fragments + BLEND_LANES - 1) / BLEND_LANES;
-    return (c < 1) ? 1 : c;
-  endfunction
-
-  // slot rules, one pixel at a time
-
-  function automatic state_t opaque_pixel(state_t st, int base, logic [3:0] cov, color_t src,
-                                          output int fragments);
-    int old_slot [4];
-    int new_index [4];
-    bit kept [4];
-    color_t slot_color [4];
-    int n_old;
-    int n_kept;
-    int target;
-    state_t ns;
-    ns = st;
-    fragments = 0;
-    n_old = 0;
-    for (int k = 0; k < 4; k++) begin
-      kept[k] = 0;
-      new_index[k] = 0;
-      slot_color[k] = '0;
-    end
-    for (int s = 0; s < 4; s++) begin
-      old_slot[s] = sample_slot(st, base + s);
-      if (old_slot[s] + 1 > n_old) begin
-        n_old = old_slot[s] + 1;
-      end
-      if (!cov[s]) begin
-        kept[old_slot[s]] = 1;
-        slot_color[old_slot[s]] = sample_color(st, base + s);
-      end
-    end
-    n_kept = 0;
-    for (int k = 0; k < 4; k++) begin
-      if (kept[k]) begin
-        new_index[k] = n_kept;
-        n_kept++;
-      end
-    end
-    target = n_kept;
-    for (int k = 0; k < 4; k++) begin
-      if (kept[k] && slot_color[k] == src && target == n_kept) begin
-        target = new_index[k];
-      end
-    end
-    for (int s = 0; s < 4; s++) begin
-      if (cov[s]) begin
-        ns.slot[2*(base+s) +: 2] = 2'(target);
-        ns.color[32*(base+s) +: 32] = src;
-      end else begin
-        ns.slot[2*(base+s) +: 2] = 2'(new_index[old_slot[s]]);
-      end
-    end
-    if (cov != 0) begin
-      fragments = 1;
-    end
-    return ns;
-  endfunction
-
-  function automatic state_t blend_pixel(state_t st, int base, logic [3:0] cov, color_t src,
-                                         logic [31:0] blend_state, color_t k,
-                                         output int fragments);
-    int n;
-    int next;
-    bit any_c;
-    bit any_u;
-    color_t dst;
-    color_t result;
-    state_t ns;
-    ns = st;
-    fragments = 0;
-    n = 0;
-    for (int s = 0; s < 4; s++) begin
-      if (sample_slot(st, base + s) + 1 > n) begin
-        n = sample_slot(st, base + s) + 1;
-      end
-    end
-    next = n;
-    for (int slot = 0; slot < n; slot++) begin
-      any_c = 0;
-      any_u = 0;
-      dst = '0;
+    static function int pixel_slots(state_t st, int q, int p);
+      int n;
+      n = 0;
       for (int s = 0; s < 4; s++) begin
-        if (sample_slot(st, base + s) == slot) begin
-          dst = sample_color(st, base + s);
-          if (cov[s]) begin
-            any_c = 1;
-          end else begin
-            any_u = 1;
-          end
+        if (sample_slot(st, 16*q + 4*p + s) + 1 > n) begin
+          n = sample_slot(st, 16*q + 4*p + s) + 1;
         end
       end
-      if (any_c) begin
-        fragments++;
-        result = blend_color(src, dst, blend_state, k);
-        for (int s = 0; s < 4; s++) begin
-          if (sample_slot(st, base + s) == slot && cov[s]) begin
-            ns.color[32*(base+s) +: 32] = result;
-            if (any_u) begin
-              ns.slot[2*(base+s) +: 2] = 2'(next);
-            end
-          end
-        end
-        if (any_u) begin
-          next++;
-        end
-      end
-    end
-    return ns;
-  endfunction
+      return n;
+    endfunction
 
-  // identity rule of an expanded block: every sample in a slot of its own
-  function automatic state_t identity_pixel(state_t st, int base, logic [3:0] cov, color_t src,
-                                            bit blend, logic [31:0] blend_state, color_t k,
-                                            output int fragments);
-    state_t ns;
-    ns = st;
-    fragments = 0;
-    for (int s = 0; s < 4; s++) begin
-      ns.slot[2*(base+s) +: 2] = 2'(s);
-      if (cov[s]) begin
-        fragments++;
-        if (blend) begin
-          ns.color[32*(base+s) +: 32] = blend_color(src, sample_color(st, base + s),
-                                                    blend_state, k);
-        end else begin
-          ns.color[32*(base+s) +: 32] = src;
-        end
-      end
-    end
-    if (!blend && cov != 0) begin
-      fragments = 1;
-    end
-    return ns;
-  endfunction
-
-  // fill rule: compress samples again, first equal earlier sample wins
-  function automatic state_t fill_rule(state_t st);
-    state_t ns;
-    int n;
-    int found;
-    ns = st;
-    for (int pix = 0; pix < 16; pix++) begin
-      ns.slot[2*(4*pix) +: 2] = 2'd0;
+    static function int quad_planes(state_t st, int q);
+      int n;
       n = 1;
-      for (int s = 1; s < 4; s++) begin
-        found = -1;
-        for (int t = 0; t < s; t++) begin
-          if (found < 0 && sample_color(st, 4*pix + t) == sample_color(st, 4*pix + s)) begin
-            found = int'(ns.slot[2*(4*pix+t) +: 2]);
+      for (int p = 0; p < 4; p++) begin
+        if (pixel_slots(st, q, p) > n) begin
+          n = pixel_slots(st, q, p);
+        end
+      end
+      return n;
+    endfunction
+
+    static function int block_planes(state_t st);
+      int n;
+      n = 1;
+      for (int q = 0; q < 4; q++) begin
+        if (quad_planes(st, q) > n) begin
+          n = quad_planes(st, q);
+        end
+      end
+      return n;
+    endfunction
+
+    static function int blend_factor(int code, color_t src, color_t dst, color_t k, int ch);
+      case (code)
+        0: return 0;
+        1: return 255;
+        2: return int'(src[31:24]);
+        3: return 255 - int'(src[31:24]);
+        4: return int'(dst[31:24]);
+        5: return 255 - int'(dst[31:24]);
+        6: return int'(k[8*ch +: 8]);
+        default: return 255 - int'(k[8*ch +: 8]);
+      endcase
+    endfunction
+
+    static function color_t blend_color(color_t src, color_t dst, logic [31:0] blend_state,
+                                            color_t k);
+      color_t result;
+      int fs;
+      int fd;
+      int value;
+      for (int ch = 0; ch < 4; ch++) begin
+        fs = blend_factor(int'(blend_state[2:0]), src, dst, k, ch);
+        fd = blend_factor(int'(blend_state[6:4]), src, dst, k, ch);
+        fs = fs + (fs >> 7);
+        fd = fd + (fd >> 7);
+        value = (int'(src[8*ch +: 8]) * fs + int'(dst[8*ch +: 8]) * fd + 128) >> 8;
+        if (value > 255) begin
+          value = 255;
+        end
+        result[8*ch +: 8] = value[7:0];
+      end
+      return result;
+    endfunction
+
+    static function color_t resolve_color(color_t s0, color_t s1, color_t s2, color_t s3);
+      color_t result;
+      int sum;
+      for (int ch = 0; ch < 4; ch++) begin
+        sum = int'(s0[8*ch +: 8]) + int'(s1[8*ch +: 8]) + int'(s2[8*ch +: 8])
+            + int'(s3[8*ch +: 8]) + 2;
+        result[8*ch +: 8] = 8'((sum >> 2) & 255);
+      end
+      return result;
+    endfunction
+
+    static function int lane_cycles(int fragments);
+      int c;
+      c = (fragments + BLEND_LANES - 1) / BLEND_LANES;
+      return (c < 1) ? 1 : c;
+    endfunction
+
+    // slot rules, one pixel at a time
+
+    static function state_t opaque_pixel(state_t st, int base, logic [3:0] cov, color_t src,
+                                            output int fragments);
+      int old_slot [4];
+      int new_index [4];
+      bit kept [4];
+      color_t slot_color [4];
+      int n_old;
+      int n_kept;
+      int target;
+      state_t ns;
+      ns = st;
+      fragments = 0;
+      n_old = 0;
+      for (int k = 0; k < 4; k++) begin
+        kept[k] = 0;
+        new_index[k] = 0;
+        slot_color[k] = '0;
+      end
+      for (int s = 0; s < 4; s++) begin
+        old_slot[s] = sample_slot(st, base + s);
+        if (old_slot[s] + 1 > n_old) begin
+          n_old = old_slot[s] + 1;
+        end
+        if (!cov[s]) begin
+          kept[old_slot[s]] = 1;
+          slot_color[old_slot[s]] = sample_color(st, base + s);
+        end
+      end
+      n_kept = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (kept[k]) begin
+          new_index[k] = n_kept;
+          n_kept++;
+        end
+      end
+      target = n_kept;
+      for (int k = 0; k < 4; k++) begin
+        if (kept[k] && slot_color[k] == src && target == n_kept) begin
+          target = new_index[k];
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (cov[s]) begin
+          ns.slot[2*(base+s) +: 2] = 2'(target);
+          ns.color[32*(base+s) +: 32] = src;
+        end else begin
+          ns.slot[2*(base+s) +: 2] = 2'(new_index[old_slot[s]]);
+        end
+      end
+      if (cov != 0) begin
+        fragments = 1;
+      end
+      return ns;
+    endfunction
+
+    static function state_t blend_pixel(state_t st, int base, logic [3:0] cov, color_t src,
+                                           logic [31:0] blend_state, color_t k,
+                                           output int fragments);
+      int n;
+      int next;
+      bit any_c;
+      bit any_u;
+      color_t dst;
+      color_t result;
+      state_t ns;
+      ns = st;
+      fragments = 0;
+      n = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (sample_slot(st, base + s) + 1 > n) begin
+          n = sample_slot(st, base + s) + 1;
+        end
+      end
+      next = n;
+      for (int slot = 0; slot < n; slot++) begin
+        any_c = 0;
+        any_u = 0;
+        dst = '0;
+        for (int s = 0; s < 4; s++) begin
+          if (sample_slot(st, base + s) == slot) begin
+            dst = sample_color(st, base + s);
+            if (cov[s]) begin
+              any_c = 1;
+            end else begin
+              any_u = 1;
+            end
           end
         end
-        if (found < 0) begin
-          found = n;
-          n++;
+        if (any_c) begin
+          fragments++;
+          result = blend_color(src, dst, blend_state, k);
+          for (int s = 0; s < 4; s++) begin
+            if (sample_slot(st, base + s) == slot && cov[s]) begin
+              ns.color[32*(base+s) +: 32] = result;
+              if (any_u) begin
+                ns.slot[2*(base+s) +: 2] = 2'(next);
+              end
+            end
+          end
+          if (any_u) begin
+            next++;
+          end
         end
-        ns.slot[2*(4*pix+s) +: 2] = 2'(found);
       end
-    end
-    return ns;
-  endfunction
+      return ns;
+    endfunction
 
-  function automatic state_t identity_slots(state_t st);
-    state_t ns;
-    ns = st;
-    for (int i = 0; i < 64; i++) begin
-      ns.slot[2*i +: 2] = 2'(i % 4);
-    end
-    return ns;
-  endfunction
-
-  // memory formats
-
-  function automatic logic [255:0] expanded_beat(state_t st, int q, int j);
-    logic [255:0] beat;
-    for (int pm = 0; pm < 2; pm++) begin
+    // identity rule of an expanded block: every sample in a slot of its own
+    static function state_t identity_pixel(state_t st, int base, logic [3:0] cov, color_t src,
+                                              bit blend, logic [31:0] blend_state, color_t k,
+                                              output int fragments);
+      state_t ns;
+      ns = st;
+      fragments = 0;
       for (int s = 0; s < 4; s++) begin
-        beat[32*(4*pm+s) +: 32] = sample_color(st, 16*q + 4*(2*j+pm) + s);
+        ns.slot[2*(base+s) +: 2] = 2'(s);
+        if (cov[s]) begin
+          fragments++;
+          if (blend) begin
+            ns.color[32*(base+s) +: 32] = blend_color(src, sample_color(st, base + s),
+                                                      blend_state, k);
+          end else begin
+            ns.color[32*(base+s) +: 32] = src;
+          end
+        end
       end
-    end
-    return beat;
-  endfunction
-
-  function automatic logic [255:0] header_beat(state_t st, int planes, bit expanded);
-    logic [255:0] beat;
-    beat = '0;
-    if (expanded) begin
-      beat[130] = 1'b1;
-    end else begin
-      beat[127:0] = st.slot;
-      beat[129:128] = 2'(planes - 1);
-    end
-    return beat;
-  endfunction
-
-  function automatic logic [255:0] resolve_beat(state_t st, int j);
-    logic [255:0] beat;
-    int base;
-    for (int h = 0; h < 2; h++) begin
-      for (int p = 0; p < 4; p++) begin
-        base = 16*(2*j+h) + 4*p;
-        beat[128*h + 32*p +: 32] = resolve_color(sample_color(st, base), sample_color(st, base + 1),
-                                                 sample_color(st, base + 2),
-                                                 sample_color(st, base + 3));
+      if (!blend && cov != 0) begin
+        fragments = 1;
       end
-    end
-    return beat;
-  endfunction
+      return ns;
+    endfunction
 
-  // checks one beat of a compressed plane; entries that no sample names are free
-  function automatic bit plane_beat_ok(state_t st, int beat, logic [255:0] data, output string msg);
-    int k;
-    int j;
-    int base;
-    bit named;
-    k = beat / 2;
-    j = beat % 2;
-    msg = "";
-    for (int h = 0; h < 2; h++) begin
-      for (int p = 0; p < 4; p++) begin
-        base = 16*(2*j+h) + 4*p;
-        named = 0;
+    // fill rule: compress samples again, first equal earlier sample wins
+    static function state_t fill_rule(state_t st);
+      state_t ns;
+      int n;
+      int found;
+      ns = st;
+      for (int pix = 0; pix < 16; pix++) begin
+        ns.slot[2*(4*pix) +: 2] = 2'd0;
+        n = 1;
+        for (int s = 1; s < 4; s++) begin
+          found = -1;
+          for (int t = 0; t < s; t++) begin
+            if (found < 0 && sample_color(st, 4*pix + t) == sample_color(st, 4*pix + s)) begin
+              found = int'(ns.slot[2*(4*pix+t) +: 2]);
+            end
+          end
+          if (found < 0) begin
+            found = n;
+            n++;
+          end
+          ns.slot[2*(4*pix+s) +: 2] = 2'(found);
+        end
+      end
+      return ns;
+    endfunction
+
+    static function state_t identity_slots(state_t st);
+      state_t ns;
+      ns = st;
+      for (int i = 0; i < 64; i++) begin
+        ns.slot[2*i +: 2] = 2'(i % 4);
+      end
+      return ns;
+    endfunction
+
+    // memory formats
+
+    static function logic [255:0] expanded_beat(state_t st, int q, int j);
+      logic [255:0] beat;
+      for (int pm = 0; pm < 2; pm++) begin
         for (int s = 0; s < 4; s++) begin
-          if (!named && sample_slot(st, base + s) == k) begin
-            named = 1;
-            if (data[128*h + 32*p +: 32] !== sample_color(st, base + s)) begin
-              msg = $sformatf("plane %0d quad %0d pixel %0d is %08h, expected %08h", k, 2*j+h, p,
-                              data[128*h + 32*p +: 32], sample_color(st, base + s));
-              return 0;
+          beat[32*(4*pm+s) +: 32] = sample_color(st, 16*q + 4*(2*j+pm) + s);
+        end
+      end
+      return beat;
+    endfunction
+
+    static function logic [255:0] header_beat(state_t st, int planes, bit expanded);
+      logic [255:0] beat;
+      beat = '0;
+      if (expanded) begin
+        beat[130] = 1'b1;
+      end else begin
+        beat[127:0] = st.slot;
+        beat[129:128] = 2'(planes - 1);
+      end
+      return beat;
+    endfunction
+
+    static function logic [255:0] resolve_beat(state_t st, int j);
+      logic [255:0] beat;
+      int base;
+      for (int h = 0; h < 2; h++) begin
+        for (int p = 0; p < 4; p++) begin
+          base = 16*(2*j+h) + 4*p;
+          beat[128*h + 32*p +: 32] = resolve_color(sample_color(st, base), sample_color(st, base + 1),
+                                                   sample_color(st, base + 2),
+                                                   sample_color(st, base + 3));
+        end
+      end
+      return beat;
+    endfunction
+
+    // checks one beat of a compressed plane; entries that no sample names are free
+    static function bit plane_beat_ok(state_t st, int beat, logic [255:0] data, output string msg);
+      int k;
+      int j;
+      int base;
+      bit named;
+      k = beat / 2;
+      j = beat % 2;
+      msg = "";
+      for (int h = 0; h < 2; h++) begin
+        for (int p = 0; p < 4; p++) begin
+          base = 16*(2*j+h) + 4*p;
+          named = 0;
+          for (int s = 0; s < 4; s++) begin
+            if (!named && sample_slot(st, base + s) == k) begin
+              named = 1;
+              if (data[128*h + 32*p +: 32] !== sample_color(st, base + s)) begin
+                msg = $sformatf("plane %0d quad %0d pixel %0d is %08h, expected %08h", k, 2*j+h, p,
+                                data[128*h + 32*p +: 32], sample_color(st, base + s));
+                return 0;
+              end
             end
           end
         end
       end
-    end
-    return 1;
-  endfunction
+      return 1;
+    endfunction
 
-  function automatic bit expanded_beat_ok(state_t st, int beat, logic [255:0] data,
-                                          output string msg);
-    logic [255:0] want;
-    msg = "";
-    want = expanded_beat(st, beat / 2, beat % 2);
-    for (int w = 0; w < 8; w++) begin
-      if (data[32*w +: 32] !== want[32*w +: 32]) begin
-        msg = $sformatf("quad %0d pixel %0d sample %0d is %08h, expected %08h", beat / 2,
-                        2*(beat % 2) + w / 4, w % 4, data[32*w +: 32], want[32*w +: 32]);
-        return 0;
+    static function bit expanded_beat_ok(state_t st, int beat, logic [255:0] data,
+                                            output string msg);
+      logic [255:0] want;
+      msg = "";
+      want = expanded_beat(st, beat / 2, beat % 2);
+      for (int w = 0; w < 8; w++) begin
+        if (data[32*w +: 32] !== want[32*w +: 32]) begin
+          msg = $sformatf("quad %0d pixel %0d sample %0d is %08h, expected %08h", beat / 2,
+                          2*(beat % 2) + w / 4, w % 4, data[32*w +: 32], want[32*w +: 32]);
+          return 0;
+        end
       end
-    end
-    return 1;
-  endfunction
+      return 1;
+    endfunction
 
-  function automatic logic [31:0] hash32(logic [31:0] a, logic [31:0] b);
-    logic [31:0] x;
-    x = a * 32'h9e37_79b1 ^ b * 32'h85eb_ca6b ^ 32'h2545_f491;
-    x = x ^ (x >> 15);
-    x = x * 32'h2c1b_3c6d;
-    x = x ^ (x >> 12);
-    x = x * 32'h297a_2d39;
-    x = x ^ (x >> 15);
-    return x;
-  endfunction
+    static function logic [31:0] hash32(logic [31:0] a, logic [31:0] b);
+      logic [31:0] x;
+      x = a * 32'h9e37_79b1 ^ b * 32'h85eb_ca6b ^ 32'h2545_f491;
+      x = x ^ (x >> 15);
+      x = x * 32'h2c1b_3c6d;
+      x = x ^ (x >> 12);
+      x = x * 32'h297a_2d39;
+      x = x ^ (x >> 15);
+      return x;
+    endfunction
+  endclass
 
   // L2 memory, filled lazily with compressed one-plane blocks
 
-  class l2_memory;
+  class l2_memory extends block_rules;
     logic [255:0] beat [int];
     bit           known [int];
     int           seed;
@@ -516,7 +518,7 @@ package rop_model;
 
   // architectural state of the slice, with the L2 traffic it must make in program order
 
-  class slice_model;
+  class slice_model extends block_rules;
     block_record blocks [int];
     int          lru [$];
     int          pool_used;
@@ -529,6 +531,8 @@ package rop_model;
     longint      misses;
     longint      expansions;
     longint      fill_expanded;
+    longint      written_compressed;
+    longint      written_expanded;
     longint      units_done;
     bit          expect_on;
     l2_memory    mem;
@@ -545,6 +549,8 @@ package rop_model;
       misses = 0;
       expansions = 0;
       fill_expanded = 0;
+      written_compressed = 0;
+      written_expanded = 0;
       units_done = 0;
       expect_on = 1;
       note = "";
@@ -567,6 +573,8 @@ package rop_model;
       m.misses = misses;
       m.expansions = expansions;
       m.fill_expanded = fill_expanded;
+      m.written_compressed = written_compressed;
+      m.written_expanded = written_expanded;
       m.units_done = units_done;
       m.expect_on = expect_on;
       return m;
@@ -669,8 +677,10 @@ package rop_model;
         if (planes <= 2) begin
           push(UNIT_COMPRESSED, !changed, block, 0, r.st, planes,
                9'h100 | 9'((1 << (2*planes)) - 1));
+          written_compressed += longint'(changed);
         end else begin
           push(UNIT_EXPANDED, !changed, block, 0, r.st, planes, 9'h1ff);
+          written_expanded += longint'(changed);
         end
         if (changed) begin
           r.l2_expanded = (planes > 2);

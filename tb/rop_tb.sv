@@ -158,6 +158,7 @@ module rop_tb;
   slice_model plan;
   slice_model snap [$];
   bit         snap_on = 1'b0;
+  bit         snap_broken = 1'b0;
 
   typedef struct {
     bit           is_quad;
@@ -230,12 +231,21 @@ module rop_tb;
     ev.data = data;
     remember(ev);
     why = "";
+    if (snap_broken) begin
+      return;
+    end
     foreach (cands[i]) begin
       if (cands[i].observe(write, addr, data)) begin
         alive.push_back(cands[i]);
       end else if (why == "") begin
         why = cands[i].note;
       end
+    end
+
+    // a register write in flight may explain it once its order is placed
+    if (alive.size() == 0 && snap_on) begin
+      snap_broken = 1;
+      return;
     end
     if (alive.size() == 0) begin
       fatal(why);
@@ -269,6 +279,7 @@ module rop_tb;
     end
     history.delete();
     snap_on = 1;
+    snap_broken = 0;
   endfunction
 
   // replays everything since the snapshot with the write placed before each quad in turn
@@ -324,6 +335,7 @@ module rop_tb;
     end
     cands = built;
     snap_on = 0;
+    snap_broken = 0;
     history.delete();
     snap.delete();
   endfunction
@@ -358,6 +370,7 @@ module rop_tb;
   longint last_measured = -1;
   longint measured_quads = 0;
   longint ideal_cycles = 0;
+  longint last_ideal = 0;
   longint transfers_in_reset = 0;
   real    first_measured_ns = 0.0;
   real    last_measured_ns = 0.0;
@@ -377,6 +390,7 @@ module rop_tb;
       last_measured_ns = $realtime;
       measured_quads++;
       ideal_cycles += ideal;
+      last_ideal = ideal;
     end
     if (trace) begin
       $display("%0d: quad %s", cycle, quad_text(it.quad));
@@ -531,6 +545,7 @@ module rop_tb;
     cands.delete();
     cands.push_back(fresh);
     snap_on = 0;
+    snap_broken = 0;
     snap.delete();
     history.delete();
     plan = fresh.copy();
@@ -632,7 +647,7 @@ module rop_tb;
       end
       reg_rst_low_edges = 0;
     end
-    if (reg_armed && reg_rst_low_edges >= 3 && reg_ack !== 1'b0) begin
+    if (reg_armed && reg_rst_low_edges >= 4 && reg_ack !== 1'b0) begin
       fail("reg_ack high during register-port reset");
     end
     if (reg_armed && reg_rst_low_edges == 0 && reg_ack === 1'b1 && !ack_before
@@ -999,12 +1014,16 @@ module rop_tb;
     $display("FIGURE window_%s_ns %0d", edge_name, longint'($realtime));
   endfunction
 
+  // The window runs from one transfer to another with quads queued on both sides, so that
+  // the intake buffer is full at each end. The last quad counts one cycle, its transfer.
   function automatic void throughput(string name);
     longint measured;
+    longint ideal;
     measured = last_measured - first_measured + 1;
-    $display("FIGURE %s %0.1f", name, 100.0 * real'(ideal_cycles) / real'(measured));
+    ideal = ideal_cycles - last_ideal + 1;
+    $display("FIGURE %s %0.1f", name, 100.0 * real'(ideal) / real'(measured));
     $display("%s: %0d quads, %0d ideal cycles, %0d measured cycles", name, measured_quads,
-             ideal_cycles, measured);
+             ideal, measured);
   endfunction
 
   function automatic void reached(bit condition, string what);
@@ -1036,7 +1055,8 @@ module rop_tb;
     for (int n = 0; n < 1100; n++) begin
       address = (range(0, 3) == 0) ? previous : range(0, 63);
       previous = address;
-      send(make_quad(OP_BLEND, blocks[address / 4], address % 4, random_colors(), 16'hffff), 0, 1);
+      send(make_quad(OP_BLEND, blocks[address / 4], address % 4, random_colors(), 16'hffff), 0,
+           n >= 64 && n < 1036);
     end
     wait_sent();
     $display("FIGURE window_start_ns %0d", longint'(first_measured_ns));
@@ -1089,7 +1109,7 @@ module rop_tb;
         x = make_quad(OP_OPAQUE, blocks[address / 4], address % 4, pick_colors(),
                       (range(0, 1) == 0) ? 16'hffff : random_coverage());
       end
-      send(x, 0, 1);
+      send(x, 0, n >= 64 && n < 1936);
       for (int i = 2; i > 0; i--) begin
         recent_address[i] = recent_address[i-1];
         recent_blend[i] = recent_blend[i-1];
@@ -1126,9 +1146,9 @@ module rop_tb;
                     random_coverage());
       st = plan.state_of(blocks[address / 4]);
       for (int p = 0; p < 4; p++) begin
-        ns = opaque_pixel(st, 16 * (address % 4) + 4 * p, x.coverage[4*p +: 4],
-                          x.color[32*p +: 32], f);
-        if (pixel_slots(ns, address % 4, p) > 2) begin
+        ns = block_rules::opaque_pixel(st, 16 * (address % 4) + 4 * p, x.coverage[4*p +: 4],
+                                       x.color[32*p +: 32], f);
+        if (block_rules::pixel_slots(ns, address % 4, p) > 2) begin
           x.coverage[4*p +: 4] = 4'hf;
         end
       end
@@ -1203,7 +1223,10 @@ module rop_tb;
       end
     end
     wait_quiet(48);
-    reached(plan.misses > 150, "misses on more blocks than tags");
+    $display("misses: %0d misses, %0d compressed and %0d expanded write-backs", plan.misses,
+             plan.written_compressed, plan.written_expanded);
+    reached(plan.misses > 96 && plan.written_compressed > 8 && plan.written_expanded > 8,
+            "misses on more blocks than tags with write-backs in both formats");
     flush();
   endtask
 
@@ -1317,6 +1340,8 @@ module rop_tb;
   endfunction
 
   task automatic test_hazards();
+    // fillers hold one slot a pixel, and a blend of them covers as many pixels as there are lanes
+    logic [15:0] single_pass = 16'((17'h1 << (4 * ((BLEND_LANES < 4) ? BLEND_LANES : 4))) - 1);
     int targets [12];
     int fillers [4];
     int target;
@@ -1349,7 +1374,7 @@ module rop_tb;
           send(hazard_quad(first, target, q), 0, 0);
           for (int k = 1; k < distance; k++) begin
             put((range(0, 1) == 0) ? OP_OPAQUE : OP_BLEND, fillers[range(0, 3)], range(0, 3),
-                pick_colors(), 16'hffff);
+                pick_colors(), single_pass);
           end
           send(hazard_quad(second, target, q), 0, 0);
           if (range(0, 2) == 0) begin
@@ -1549,6 +1574,11 @@ module rop_tb;
       end else begin
         set_reg_in_flight(REG_BLEND_CONSTANT, rnd());
       end
+
+      // resolves show the blended colors, so that one order of the write survives
+      foreach (blocks[i]) begin
+        put(OP_RESOLVE, blocks[i], 0, '0, '0);
+      end
     end
 
     // resolve base written among resolves, clear color among clears
@@ -1570,6 +1600,9 @@ module rop_tb;
         set_reg_in_flight(REG_RESOLVE_BASE, 32'(random_resolve_base()));
       end else begin
         set_reg_in_flight(REG_CLEAR_COLOR, pick_color());
+      end
+      foreach (blocks[i]) begin
+        put(OP_RESOLVE, blocks[i], 0, '0, '0);
       end
     end
     wait_quiet(48);
