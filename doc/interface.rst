@@ -481,8 +481,9 @@ clocks, because the request and the acknowledge each cross two synchronizers.
      - ``HOLD_COUNT``
      - read
      - 0
-     - cycles in which a quad was held at the tag stage by the ordering
-       scoreboard, misses and expanded-block reads excluded
+     - cycles in which an ordering rule holds a quad: an opaque write,
+       clear or resolve waiting for the colors of an older blend to its quad
+       address, or a quad waiting behind a quad of an expanded block
 
 Counters wrap at 2^32. Writes to read-only or unused addresses are ignored, and
 reads of unused addresses return 0.
@@ -494,6 +495,13 @@ value or the new one (the order against the quad stream is free), every quad
 transferred after ``reg_ack`` rose is processed under the new value, and no
 quad (or clear or resolve) is processed partly under each. A counter read
 returns its value at some cycle between the request and the acknowledge.
+
+In this implementation a write stops the intake: ``quad_ready`` falls in the
+cycle after the core side takes the request, the write is applied once every
+quad transferred before then has left the pipeline, and ``quad_ready`` rises
+in the cycle after the acknowledge. A quad transferred in the cycle in which
+the core side takes the request may see either value. A user must not rely on
+this stronger order, which the rule above allows but does not require.
 
 Resets
 ------
@@ -556,8 +564,10 @@ Misses, expansions, quads to expanded blocks and register writes stop the
 intake for their duration.
 
 From its transfer to the write of its block's memory, a quad takes 6 + c
-cycles, where c is its number of lane cycles, when nothing holds it. With
-``BLEND_LANES`` of 4 this is at most 10.
+cycles, where c is its number of lane cycles, when nothing holds it. This is
+at most 10 for every quad with c of four or less, which with ``BLEND_LANES``
+of 2 is every quad of up to eight fragments. A quad of more fragments waits
+for lanes, and that wait counts as contention.
 
 Collisions on one address or resource
 -------------------------------------

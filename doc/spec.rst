@@ -53,7 +53,42 @@ Units
        ``rop_sync``, ``rop_reset_sync``
      - macros, clock gate, synchronizer, reset synchronizer
 
-The number of blend lanes is ``BLEND_LANES`` in ``rop_pkg``.
+The number of blend lanes is ``BLEND_LANES`` in ``rop_pkg``. It is 2.
+
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+The lane count was set at the first synthesis (Yosys, LVT cells at SS), to
+come nearest the estimate of 50,000 placed instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BLEND_LANES``
+     - cells
+     - area, macros included
+     - flops
+   * - 4
+     - 87,001
+     - 15,031 um2
+     - 11,784
+   * - 2
+     - 74,472
+     - 13,545 um2
+     - 11,425
+
+A lane costs about 6,300 cells. No lane count from 2 to 8 comes near the
+estimate, because the state that the plan keeps in flops is large: the six
+stages from BL1 to WR+2 hold 544 bits of quad state each (3,264 flops), and
+the 32 tags, the intake buffer and the L2 request queue add the rest. Two
+lanes are therefore used. A quad of up to eight covered fragments still takes
+at most four lane cycles and meets the ten-cycle latency bound; a larger quad
+waits for lanes, which counts as contention. Blend throughput scales with the
+lane count, as the requirements allow: with two lanes a blended quad takes one
+cycle for every two fragments its pixels hold, so a blend of one fragment in
+each of four pixels takes two cycles, where four lanes would take one. Opaque
+writes and blends of up to two fragments run at one quad a cycle. The figures come from run 01 of the
+run records.
 
 Memories
 --------
@@ -117,8 +152,11 @@ the highest slot in use of each quad (2 bits each), pool valid, pool slot
 (4 bits) and an LRU age (5 bits). The planes in use of a block are one more
 than the largest highest slot of its quads.
 
-The tag compare runs in TAG. LRU ages are updated in TAG: the hit tag takes
-age 0 and every tag younger than it ages by one. A victim is the lowest
+The 32 tag compares are made in the cycle before TAG, against the block that
+TAG will hold next, and registered, so TAG starts from the hit vector. After
+the miss sequencer writes a tag (eviction, fill or expansion), the quad in TAG
+is held one cycle so that its compare sees the new tag. LRU ages are updated
+in TAG: the hit tag takes age 0 and every tag younger than it ages by one. A victim is the lowest
 invalid tag, else the tag of age 31.
 
 The block state (highest slots, planes in use, pool slot, dirty) is read by
@@ -186,6 +224,14 @@ among those stages, and registers a one-hot select. While a quad waits in MAT,
 the select follows its source down the pipeline. MAT muxes the mask and planes
 from the selected stage, or from the macro data when none matches.
 
+A quad that waits in RDT (MAT busy with a blend of several lane passes)
+while an older quad to its quad address writes the macros could see that
+write leave the forwarding window before it reaches MAT. It therefore reads
+the macros again in each cycle of its wait that follows such a write, with
+the plane count and pool slot that the write left. Every write older than its
+last read is then in the macros, and every later one is in a stage from BL1
+to WR+1 when it enters MAT. The extra read happens only in this case.
+
 The mask that MAT computes is final for every operation. The planes are final
 for everything but the slots that a blend writes; those hold the destination
 colors until the blend results arrive.
@@ -225,8 +271,11 @@ The intake keeps each quad from its transfer until it leaves MAT. When MAT
 finds that a block needs a third plane and the pool is empty, the quad in MAT
 and the younger ones in RDT and TAG are cancelled, the older quads drain, the
 block is expanded, and the intake replays from the cancelled quad, which then
-takes the expanded-block path. Nothing that TAG or RDT does is lost by a
-cancel except LRU ages and hold counts.
+takes the expanded-block path. The expanding quad leaves MAT as a bubble,
+with no lane work, no write and no change of block state, and the cancel
+takes effect in the next cycle, so the stall and replay enables come from a
+flop. Nothing that TAG or RDT does is lost by a cancel except LRU ages and
+hold counts.
 
 Misses
 ~~~~~~
@@ -274,8 +323,11 @@ synchronizes back. Address and data cross as held data, qualified by the
 synchronized request. Read data cross the same way, qualified by the
 synchronized acknowledge.
 
-A register write is applied on the core side at a quad boundary: the intake
-stops, the pipeline drains, the write is applied and then acknowledged.
+A register write is applied on the core side at a quad boundary. The intake
+stops in the cycle after the core side takes the request. Once every quad
+already transferred has left the intake buffer, the stages from TAG to WR+2
+and the L2 write buffer, the write is applied and then acknowledged, and the
+intake opens again in the next cycle.
 
 Clocks, resets and test
 -----------------------
