@@ -545,6 +545,15 @@ quad transferred before that edge is dropped by the reset. ``reg_ack`` is low
 at the latest from the third rising edge of ``reg_clk`` after ``reg_rst_n``
 falls, and stays low until the first request after the reset.
 
+A write-back or an expansion sends the data beats of a block before its
+header, and a quad of an expanded block writes its two beats one after the
+other. A core reset drops every request not yet sent, so it can leave a block
+whose data beats and header come from different writes, in different formats.
+After a core reset, every block that had such a write queued, under way or in
+flight is unspecified in the L2, and the client must initialize it again, with
+a valid header, before any quad, clear or resolve touches it. The beats of
+every other block keep the value of their last completed write.
+
 During a core reset and after it, the L2 side must return no credit until no
 response to the slice is left in its pipeline; responses that arrive during
 the reset, or for a tag with no read outstanding, are dropped. The L2 side then
@@ -598,3 +607,7 @@ Collisions on one address or resource
      - the credit counts; a request may spend it in the next cycle
    * - a resolve of a block with no quad written since its fill
      - averages the filled samples
+   * - write-back, expansion or expanded-quad write, then a core reset
+       before its header or second beat is sent
+     - the block is unspecified in the L2 until the client initializes it
+       again

@@ -313,6 +313,35 @@ compressed, with every quad's highest slot at 0. A resolve quad computes its
 four averaged pixels from final colors and writes no macro. Two resolve quads
 make one L2 write.
 
+Protocol models
+~~~~~~~~~~~~~~~
+
+The L2 messages and the pipeline from TAG to WR+2 are model-checked under
+``make model``, as the chapter on protocol models describes. The message model
+checks staging-entry ownership, one read per tag, the credit balance through
+core resets, that every read returns the data and format of the last write of
+its beat in program order, and that the slice always returns to idle with its
+credits home. The pipeline model compares every forwarded, blended and written
+quad with a sequential reference of the slot rule, and checks the pool free
+list, expansion with replay, eviction and the fill rule.
+
+The message model showed that a core reset can tear a block in the L2, which
+the Resets section of the interface chapter now states. The pipeline model
+found no fault in the forwarding, the block-state update in MAT, the pool
+allocation or the replay.
+
+The models rest on these decisions:
+
+* a quad of one pixel of two samples, with slot 0 standing for planes 0 and 1
+  and slot 1 for the pool planes, one pool slot and one blend lane;
+* any cached block may be the victim of a miss, and every victim that is not
+  expanded is written back;
+* the reads of an expanded-block quad are instant in the pipeline model and
+  are covered, with their credits and order, by the message model;
+* at most two operations are in flight in the pipeline model (a clear or
+  resolve counts once), so a quad never finds two older quads to its address
+  there, and the bench's hazards run covers that case.
+
 Register port
 -------------
 
