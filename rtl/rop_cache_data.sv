@@ -114,6 +114,9 @@ module rop_cache_data
     end
   end
 
+  assert property (@(posedge clk) reset || !(read && (reread || cache_rd_valid)));
+  assert property (@(posedge clk) reset || !(write && cache_wr_valid));
+
   // read port: engine, quad in TAG, or quad waiting in RDT
   assign read_enable = read || cache_rd_valid || reread;
   assign read_tag = cache_rd_valid ? cache_rd_tag_slot : reread ? held_tag : read_slot;

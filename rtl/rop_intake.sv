@@ -96,6 +96,8 @@ module rop_intake
 
   assign next_count = count + {3'd0, write} - {3'd0, retire};
 
+  assert property (@(posedge clk) reset || (count <= 4'(DEPTH) && (!write || count != 4'(DEPTH))));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       split_left <= '0;

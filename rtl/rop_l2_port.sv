@@ -712,7 +712,12 @@ module rop_l2_port
     end
 
     for (genvar sample = 0; sample < 4; sample++) begin : g_sample
-      assign sample_beat[PIXEL_W*(4*half + sample) +: PIXEL_W] = fragments[slots[2*sample +: 2]];
+      always_comb begin
+        sample_beat[PIXEL_W*(4*half + sample) +: PIXEL_W] = '0;
+        for (int plane = 0; plane < 4; plane++) begin
+          sample_beat[PIXEL_W*(4*half + sample) +: PIXEL_W] |= fragments[plane] & {PIXEL_W{slots[2*sample +: 2] == 2'(plane)}};
+        end
+      end
     end
   end
 
@@ -744,7 +749,11 @@ module rop_l2_port
   // block mask, gathered by a write-back or read from a filled header
   always_ff @(posedge engine_clk) begin
     if (arrival_valid[1] && !expanded_format) begin
-      header_mask[QUAD_MASK_W*{beat[0], arrival_part[1]} +: QUAD_MASK_W] <= cache_rd_mask;
+      for (int index = 0; index < 4; index++) begin
+        if ({beat[0], arrival_part[1]} == 2'(index)) begin
+          header_mask[QUAD_MASK_W*index +: QUAD_MASK_W] <= cache_rd_mask;
+        end
+      end
     end
     if (state == HEADER_LOAD) begin
       header_mask <= staging_data[127:0];
@@ -842,9 +851,13 @@ module rop_l2_port
       if (expanded_format) begin
         quad_data <= samples_load[load_part];
       end else begin
-        quad_data[PLANE_QUAD_W*load_part +: PLANE_QUAD_W] <= quad[0]
-          ? staging_data[PLANE_QUAD_W +: PLANE_QUAD_W]
-          : staging_data[0 +: PLANE_QUAD_W];
+        for (int plane = 0; plane < 2; plane++) begin
+          if (load_part == 1'(plane)) begin
+            quad_data[PLANE_QUAD_W*plane +: PLANE_QUAD_W] <= quad[0]
+              ? staging_data[PLANE_QUAD_W +: PLANE_QUAD_W]
+              : staging_data[0 +: PLANE_QUAD_W];
+          end
+        end
       end
     end
 
@@ -853,7 +866,11 @@ module rop_l2_port
     end
 
     if (state == WRITE) begin
-      fill_highest[2*quad +: 2] <= mask_highest;
+      for (int index = 0; index < 4; index++) begin
+        if (quad == 2'(index)) begin
+          fill_highest[2*index +: 2] <= mask_highest;
+        end
+      end
       cache_wr_quad <= quad;
       if (write_pass && expanded_format) begin
         quad_data <= compressed_planes;

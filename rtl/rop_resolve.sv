@@ -16,7 +16,12 @@ module rop_resolve
 
     // samples through the mask
     for (genvar sample = 0; sample < 4; sample++) begin : g_sample
-      assign samples[sample] = fragments[mask[8*pixel + 2*sample +: 2]];
+      always_comb begin
+        samples[sample] = '0;
+        for (int plane = 0; plane < 4; plane++) begin
+          samples[sample] |= fragments[plane] & {PIXEL_W{mask[8*pixel + 2*sample +: 2] == 2'(plane)}};
+        end
+      end
     end
 
     // rounded average a channel

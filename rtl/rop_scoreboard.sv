@@ -76,6 +76,7 @@ module rop_scoreboard
   output logic [TAG_W-1:0]        mat_slot,
   output logic                    mat_expanded,
   output logic [5:0]              forward_select,
+  output logic [5:0]              forward_select_next,
   output logic                    bl1_load,
   output logic                    bl1_valid,
   output logic [QUAD_ADDR_W-1:0]  bl1_addr,
@@ -268,6 +269,13 @@ module rop_scoreboard
   assign next_mat_op = rdt_go ? rdt_op : mat_op;
   assign next_bl1_blend = bl1_load ? mat_op == OP_BLEND : bl1_op == OP_BLEND;
 
+  assign forward_select_next[0] = visible[0];
+  assign forward_select_next[1] = visible[1] && !visible[0];
+  assign forward_select_next[2] = visible[2] && visible[1:0] == '0;
+  assign forward_select_next[3] = visible[3] && visible[2:0] == '0;
+  assign forward_select_next[4] = visible[4] && visible[3:0] == '0;
+  assign forward_select_next[5] = visible[5] && visible[4:0] == '0;
+
   // a read of the select's last cycle in WR+2 is kept in the read data registers
   assign reload = mat_valid && !mat_go && forward_select[5];
 
@@ -292,12 +300,7 @@ module rop_scoreboard
       wr_valid <= mrg_valid;
       wr1_valid <= wr_valid;
       mat_match <= visible[4:0];
-      forward_select[0] <= visible[0];
-      forward_select[1] <= visible[1] && !visible[0];
-      forward_select[2] <= visible[2] && visible[1:0] == '0;
-      forward_select[3] <= visible[3] && visible[2:0] == '0;
-      forward_select[4] <= visible[4] && visible[3:0] == '0;
-      forward_select[5] <= visible[5] && visible[4:0] == '0;
+      forward_select <= forward_select_next;
       mat_wait <= next_mat_valid && next_mat_op != OP_BLEND
                   && ((visible[0] && next_bl1_blend)
                       || (visible[1] && bl1_op == OP_BLEND)

@@ -112,6 +112,7 @@ module rop_slice
   logic [TAG_W-1:0]         mat_slot;
   logic                     mat_expanded;
   logic [5:0]               forward_select;
+  logic [5:0]               forward_select_next;
   logic                     bl1_load;
   logic                     bl1_valid;
   logic [QUAD_ADDR_W-1:0]   bl1_addr;
@@ -163,7 +164,7 @@ module rop_slice
   logic [BLEND_LANES*PIXEL_W-1:0] lane_source;
   logic [BLEND_LANES*PIXEL_W-1:0] lane_destination;
   logic [BLEND_LANES*BLEND_LANES-1:0] lane_bypass;
-  logic [BLEND_LANES*PIXEL_W-1:0] lane_source_factor;
+  logic [BLEND_LANES*64-1:0] lane_source_term;
   logic [BLEND_LANES-1:0]   lane_source_from_alpha;
   logic [BLEND_LANES-1:0]   lane_source_invert;
   logic [BLEND_LANES*PIXEL_W-1:0] lane_destination_factor;
@@ -397,6 +398,7 @@ module rop_slice
     .mat_slot(mat_slot),
     .mat_expanded(mat_expanded),
     .forward_select(forward_select),
+    .forward_select_next(forward_select_next),
     .bl1_load(bl1_load),
     .bl1_valid(bl1_valid),
     .bl1_addr(bl1_addr),
@@ -493,7 +495,7 @@ module rop_slice
     .expanded(mat_expanded),
     .quad(mat_addr[1:0]),
     .clear_color(clear_color),
-    .select(forward_select),
+    .select_next(forward_select_next),
     .base_mask(base_mask),
     .base_planes(base_planes),
     .bl1_mask(bl1_mask),
@@ -570,7 +572,7 @@ module rop_slice
     .lane_source(lane_source),
     .lane_destination(lane_destination),
     .lane_bypass(lane_bypass),
-    .lane_source_factor(lane_source_factor),
+    .lane_source_term(lane_source_term),
     .lane_source_from_alpha(lane_source_from_alpha),
     .lane_source_invert(lane_source_invert),
     .lane_destination_factor(lane_destination_factor),
@@ -589,7 +591,7 @@ module rop_slice
       .source(lane_source[i*PIXEL_W +: PIXEL_W]),
       .destination(lane_destination[i*PIXEL_W +: PIXEL_W]),
       .bypass(lane_bypass[i*BLEND_LANES +: BLEND_LANES]),
-      .source_factor(lane_source_factor[i*PIXEL_W +: PIXEL_W]),
+      .source_term(lane_source_term[i*64 +: 64]),
       .source_from_alpha(lane_source_from_alpha[i]),
       .source_invert(lane_source_invert[i]),
       .destination_factor(lane_destination_factor[i*PIXEL_W +: PIXEL_W]),

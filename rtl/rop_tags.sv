@@ -219,6 +219,9 @@ module rop_tags
 
   assign pool_free = |free;
 
+  assert property (@(posedge clk) reset || !pool_take || pool_free);
+  assert property (@(posedge clk) reset || !pool_return || !free[pool_return_slot]);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       free <= '1;

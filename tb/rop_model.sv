@@ -99,7 +99,7 @@ package rop_model;
     endfunction
 
     static function color_t blend_color(color_t src, color_t dst, logic [31:0] blend_state,
-                                            color_t k);
+                                        color_t k);
       color_t result;
       int fs;
       int fd;
@@ -135,10 +135,27 @@ package rop_model;
       return (c < 1) ? 1 : c;
     endfunction
 
+    // A blend has one fragment for each old slot of a pixel that it covers, and a blend to an
+    // expanded block has one for each covered sample.
+    static function int pixel_fragments(state_t st, int base, logic [3:0] cov, bit expanded);
+      bit named [4];
+      int count;
+      count = 0;
+      for (int k = 0; k < 4; k++) begin
+        named[k] = 0;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (cov[s] && (expanded || !named[sample_slot(st, base + s)])) begin
+          named[sample_slot(st, base + s)] = 1;
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
     // slot rules, one pixel at a time
 
-    static function state_t opaque_pixel(state_t st, int base, logic [3:0] cov, color_t src,
-                                            output int fragments);
+    static function state_t opaque_pixel(state_t st, int base, logic [3:0] cov, color_t src);
       int old_slot [4];
       int new_index [4];
       bit kept [4];
@@ -148,7 +165,6 @@ package rop_model;
       int target;
       state_t ns;
       ns = st;
-      fragments = 0;
       n_old = 0;
       for (int k = 0; k < 4; k++) begin
         kept[k] = 0;
@@ -186,15 +202,11 @@ package rop_model;
           ns.slot[2*(base+s) +: 2] = 2'(new_index[old_slot[s]]);
         end
       end
-      if (cov != 0) begin
-        fragments = 1;
-      end
       return ns;
     endfunction
 
     static function state_t blend_pixel(state_t st, int base, logic [3:0] cov, color_t src,
-                                           logic [31:0] blend_state, color_t k,
-                                           output int fragments);
+                                        logic [31:0] blend_state, color_t k);
       int n;
       int next;
       bit any_c;
@@ -203,7 +215,6 @@ package rop_model;
       color_t result;
       state_t ns;
       ns = st;
-      fragments = 0;
       n = 0;
       for (int s = 0; s < 4; s++) begin
         if (sample_slot(st, base + s) + 1 > n) begin
@@ -226,7 +237,6 @@ package rop_model;
           end
         end
         if (any_c) begin
-          fragments++;
           result = blend_color(src, dst, blend_state, k);
           for (int s = 0; s < 4; s++) begin
             if (sample_slot(st, base + s) == slot && cov[s]) begin
@@ -246,15 +256,12 @@ package rop_model;
 
     // identity rule of an expanded block: every sample in a slot of its own
     static function state_t identity_pixel(state_t st, int base, logic [3:0] cov, color_t src,
-                                              bit blend, logic [31:0] blend_state, color_t k,
-                                              output int fragments);
+                                           bit blend, logic [31:0] blend_state, color_t k);
       state_t ns;
       ns = st;
-      fragments = 0;
       for (int s = 0; s < 4; s++) begin
         ns.slot[2*(base+s) +: 2] = 2'(s);
         if (cov[s]) begin
-          fragments++;
           if (blend) begin
             ns.color[32*(base+s) +: 32] = blend_color(src, sample_color(st, base + s),
                                                       blend_state, k);
@@ -262,9 +269,6 @@ package rop_model;
             ns.color[32*(base+s) +: 32] = src;
           end
         end
-      end
-      if (!blend && cov != 0) begin
-        fragments = 1;
       end
       return ns;
     endfunction
@@ -371,7 +375,7 @@ package rop_model;
     endfunction
 
     static function bit expanded_beat_ok(state_t st, int beat, logic [255:0] data,
-                                            output string msg);
+                                         output string msg);
       logic [255:0] want;
       msg = "";
       want = expanded_beat(st, beat / 2, beat % 2);
@@ -748,14 +752,13 @@ package rop_model;
 
     function int expanded_quad(int block, block_record r, int q, quad_t qd, bit writes_optional);
       state_t ns;
-      int f;
       int total;
       total = 0;
       ns = r.st;
       for (int p = 0; p < 4; p++) begin
+        total += pixel_fragments(ns, 16*q + 4*p, qd.coverage[4*p +: 4], 1);
         ns = identity_pixel(ns, 16*q + 4*p, qd.coverage[4*p +: 4], qd.color[32*p +: 32],
-                            qd.op == OP_BLEND, blend_state, blend_constant, f);
-        total += f;
+                            qd.op == OP_BLEND, blend_state, blend_constant);
       end
       push(UNIT_QUAD_READ, 0, block, q, r.st, 0, 9'(3 << (2*q)));
       push(UNIT_QUAD_WRITE, writes_optional, block, q, ns, 0, 9'(3 << (2*q)));
@@ -766,8 +769,6 @@ package rop_model;
     // fragments that a quad would give, without changing anything
     function int fragments_of(quad_t qd);
       block_record r;
-      state_t ns;
-      int f;
       int total;
       int q;
       if (qd.op != OP_BLEND) begin
@@ -775,17 +776,9 @@ package rop_model;
       end
       r = lookup(int'(qd.addr[25:2]));
       q = int'(qd.addr[1:0]);
-      ns = r.st;
       total = 0;
       for (int p = 0; p < 4; p++) begin
-        if (r.expanded) begin
-          ns = identity_pixel(ns, 16*q + 4*p, qd.coverage[4*p +: 4], qd.color[32*p +: 32], 1,
-                              blend_state, blend_constant, f);
-        end else begin
-          ns = blend_pixel(ns, 16*q + 4*p, qd.coverage[4*p +: 4], qd.color[32*p +: 32],
-                           blend_state, blend_constant, f);
-        end
-        total += f;
+        total += pixel_fragments(r.st, 16*q + 4*p, qd.coverage[4*p +: 4], r.expanded);
       end
       return total;
     endfunction
@@ -796,7 +789,6 @@ package rop_model;
       state_t ns;
       int block;
       int q;
-      int f;
       int total;
       int planes;
       quad_t idle;
@@ -847,12 +839,12 @@ package rop_model;
       total = 0;
       for (int p = 0; p < 4; p++) begin
         if (qd.op == OP_BLEND) begin
+          total += pixel_fragments(ns, 16*q + 4*p, qd.coverage[4*p +: 4], 0);
           ns = blend_pixel(ns, 16*q + 4*p, qd.coverage[4*p +: 4], qd.color[32*p +: 32],
-                           blend_state, blend_constant, f);
+                           blend_state, blend_constant);
         end else begin
-          ns = opaque_pixel(ns, 16*q + 4*p, qd.coverage[4*p +: 4], qd.color[32*p +: 32], f);
+          ns = opaque_pixel(ns, 16*q + 4*p, qd.coverage[4*p +: 4], qd.color[32*p +: 32]);
         end
-        total += f;
       end
       planes = block_planes(ns);
       if (planes > 2 && !r.pooled) begin

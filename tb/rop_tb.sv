@@ -170,6 +170,8 @@ module rop_tb;
 
   event_t history [$];
   event_t recent [$];
+  longint history_quads = 0;
+  longint quads_before_ack = 0;
 
   function automatic void remember(event_t ev);
     recent.push_back(ev);
@@ -178,6 +180,7 @@ module rop_tb;
     end
     if (snap_on) begin
       history.push_back(ev);
+      history_quads += longint'(ev.is_quad);
     end
   endfunction
 
@@ -278,6 +281,7 @@ module rop_tb;
       snap.push_back(cands[i].copy());
     end
     history.delete();
+    history_quads = 0;
     snap_on = 1;
     snap_broken = 0;
   endfunction
@@ -297,7 +301,8 @@ module rop_tb;
       end
     end
     foreach (snap[s]) begin
-      for (int at = 0; at <= total; at++) begin
+      // quads transferred after reg_ack rose see the new value
+      for (int at = 0; at <= total && at <= quads_before_ack; at++) begin
         c = snap[s].copy();
         quads_seen = 0;
         ok = 1;
@@ -375,11 +380,19 @@ module rop_tb;
   real    first_measured_ns = 0.0;
   real    last_measured_ns = 0.0;
 
+  // drain-order probe: the first L2 request behind a probed quad
+  longint probe_index = 0;
+  longint probe_accept = -1;
+  longint probe_request = -1;
+
   function automatic void transfer(item_t it);
     int ideal;
     transfers++;
     since_reset++;
     last_transfer = cycle;
+    if (transfers == probe_index) begin
+      probe_accept = cycle;
+    end
     model_quad(it.quad, ideal);
     if (it.measured) begin
       if (first_measured < 0) begin
@@ -433,6 +446,9 @@ module rop_tb;
     end
     credits_held--;
     l2_idle = 0;
+    if (probe_request < 0 && probe_index > 0 && transfers >= probe_index) begin
+      probe_request = cycle;
+    end
     if (trace) begin
       $display("%0d: l2 %s %07h tag %0d", cycle, l2_req_write ? "write" : "read", l2_req_addr,
                l2_req_tag);
@@ -692,6 +708,7 @@ module rop_tb;
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
     t_ack = transfers + 1;
+    quads_before_ack = history_quads;
     ack_ns = $realtime - 2.0 * reg_half_ns;
     reg_req <= 1'b0;
     reg_write <= 1'(rnd());
@@ -1068,6 +1085,65 @@ module rop_tb;
     flush();
   endtask
 
+  // A miss waits until every older quad has drained through WR+2 before its fill read goes out,
+  // so the read bounds the write cycle of the quad in front of it from above. Its distance from
+  // that quad's transfer, less the quad's lane passes, must be at least 8 (6 + c to WR, then two
+  // more), within 10 cycles of that, and the same for every c up to 4. The slice loads a fill
+  // into the macros for about 30 cycles after its last response, so each probe starts later.
+  task automatic probe_latency();
+    int block;
+    int passes;
+    int delay;
+    int lowest;
+    int highest;
+    int waited;
+    quad_t x;
+    block = fresh_block();
+    for (int q = 0; q < 4; q++) begin
+      build_slots(block, q, 2);
+    end
+    lowest = 1000;
+    highest = -1000;
+    for (int trial = 0; trial < 10; trial++) begin
+      wait_quiet(96);
+      if (trial % 5 == 0) begin
+        x = make_quad(OP_OPAQUE, block, 3, pick_colors(), 16'hffff);
+        passes = 1;
+      end else begin
+        x = make_quad(OP_BLEND, block, trial % 3, random_colors(),
+                      16'((17'h1 << (4 * (trial % 5))) - 1));
+        passes = block_rules::lane_cycles(plan.fragments_of(x));
+      end
+      probe_index = transfers + 1;
+      probe_request = -1;
+      send(x, 0, 0);
+      put(OP_OPAQUE, fresh_block(), 0, pick_colors(), 16'hffff);
+      waited = 0;
+      while (probe_request < 0 && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (probe_request < 0 || passes > 4) begin
+        fail($sformatf("latency probe %0d: no fill read, or %0d lane passes", trial, passes));
+        continue;
+      end
+      delay = int'(probe_request - probe_accept) - passes;
+      lowest = (delay < lowest) ? delay : lowest;
+      highest = (delay > highest) ? delay : highest;
+      if (trace) begin
+        $display("latency probe: %0d passes, fill read %0d cycles after the transfer", passes,
+                 probe_request - probe_accept);
+      end
+    end
+    probe_index = 0;
+    $display("latency probe: fill read %0d to %0d cycles behind 6 + c", lowest - 6, highest - 6);
+    if (lowest < 8 || highest > 18 || highest != lowest) begin
+      fail($sformatf("fill reads %0d to %0d cycles behind a quad's transfer and lane passes",
+                     lowest, highest));
+    end
+    wait_quiet(48);
+  endtask
+
   // opaque writes and single-pass blends, with runs to one quad address
 
   task automatic test_peak();
@@ -1090,6 +1166,7 @@ module rop_tb;
       recent_blend[i] = 0;
     end
     wait_quiet(48);
+    probe_latency();
     for (int n = 0; n < 2000; n++) begin
       address = (range(0, 9) < 3 && recent_address[0] >= 0) ? recent_address[0] : range(0, 63);
       blend = range(0, 1) == 1;
@@ -1127,7 +1204,6 @@ module rop_tb;
   task automatic test_partial();
     int blocks [16];
     int address;
-    int f;
     quad_t x;
     state_t st;
     state_t ns;
@@ -1147,7 +1223,7 @@ module rop_tb;
       st = plan.state_of(blocks[address / 4]);
       for (int p = 0; p < 4; p++) begin
         ns = block_rules::opaque_pixel(st, 16 * (address % 4) + 4 * p, x.coverage[4*p +: 4],
-                                       x.color[32*p +: 32], f);
+                                       x.color[32*p +: 32]);
         if (block_rules::pixel_slots(ns, address % 4, p) > 2) begin
           x.coverage[4*p +: 4] = 4'hf;
         end
@@ -1165,6 +1241,9 @@ module rop_tb;
   // clock running and nothing to do
 
   task automatic test_idle();
+    logic [7:0] counters [4] = '{REG_QUAD_COUNT, REG_MISS_COUNT, REG_EXPAND_COUNT, REG_HOLD_COUNT};
+    logic [31:0] at_start [4];
+    logic [31:0] value;
     int block;
     configure();
     for (int i = 0; i < 8; i++) begin
@@ -1173,9 +1252,21 @@ module rop_tb;
     end
     flush();
     wait_quiet(64);
+    foreach (at_start[i]) begin
+      reg_read(counters[i], at_start[i]);
+    end
     window("start");
     cycles(4000);
     window("end");
+
+    // nothing counts while the slice is idle
+    foreach (at_start[i]) begin
+      reg_read(counters[i], value);
+      if (value !== at_start[i]) begin
+        fail($sformatf("register %02h moved from %0d to %0d while the slice was idle", counters[i],
+                       at_start[i], value));
+      end
+    end
   endtask
 
   // more blocks than tags: dirty write-backs in both formats and their fills
@@ -1233,6 +1324,8 @@ module rop_tb;
   // a full pool, expanded blocks, slot release and compressed refills
 
   task automatic test_expand();
+    logic [31:0] held_before;
+    logic [31:0] held_after;
     int blocks [20];
     int extra [4];
     int block;
@@ -1249,7 +1342,8 @@ module rop_tb;
     wait_quiet(48);
     reached(plan.expansions == 4 && plan.is_expanded(blocks[16]), "expansion with the pool full");
 
-    // quads to expanded blocks, sample by sample
+    // quads to expanded blocks, sample by sample; each one holds the quad behind it
+    reg_read(REG_HOLD_COUNT, held_before);
     foreach (blocks[i]) begin
       if (i == 16 || i == 17 || i == 19) begin
         put(OP_OPAQUE, blocks[i], 1, pick_colors(), random_coverage());
@@ -1266,6 +1360,10 @@ module rop_tb;
           pick_colors(), random_coverage());
     end
     wait_quiet(48);
+    reg_read(REG_HOLD_COUNT, held_after);
+    if (held_after == held_before) begin
+      fail("HOLD_COUNT did not move while quads waited behind expanded-block quads");
+    end
 
     // an opaque write over every sample returns the pool slot, which the next block takes
     earlier = plan.expansions;
@@ -1340,6 +1438,8 @@ module rop_tb;
   endfunction
 
   task automatic test_hazards();
+    logic [31:0] held_before;
+    logic [31:0] held_after;
     // fillers hold one slot a pixel, and a blend of them covers as many pixels as there are lanes
     logic [15:0] single_pass = 16'((17'h1 << (4 * ((BLEND_LANES < 4) ? BLEND_LANES : 4))) - 1);
     int targets [12];
@@ -1413,6 +1513,29 @@ module rop_tb;
     build_slots(block, 0, 3);
     reached(plan.expansions == earlier + 1, "an expansion at the seventeenth pooled block");
     wait_quiet(48);
+
+    // an opaque write directly behind a one-pass blend to its quad waits one to three cycles,
+    // and one four quads behind it does not wait
+    block = fresh_block();
+    for (int k = 0; k < 4; k++) begin
+      put(OP_OPAQUE, block, k, pick_colors(), 16'hffff);
+    end
+    for (int distance = 1; distance <= 4; distance += 3) begin
+      wait_quiet(48);
+      reg_read(REG_HOLD_COUNT, held_before);
+      put(OP_BLEND, block, 0, random_colors(), 16'h000f);
+      for (int k = 1; k < distance; k++) begin
+        put(OP_OPAQUE, fillers[k], 0, pick_colors(), 16'hffff);
+      end
+      put(OP_OPAQUE, block, 0, pick_colors(), 16'hffff);
+      wait_quiet(48);
+      reg_read(REG_HOLD_COUNT, held_after);
+      if ((distance == 1 && (held_after - held_before < 1 || held_after - held_before > 3))
+          || (distance == 4 && held_after != held_before)) begin
+        fail($sformatf("HOLD_COUNT rose by %0d for an opaque write %0d quads behind a blend",
+                       held_after - held_before, distance));
+      end
+    end
 
     // clear and resolve beside each quad of their block, in both orders
     target = fresh_block();
