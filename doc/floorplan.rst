@@ -17,57 +17,64 @@ and the short arm is the northwest part, 0.6W by 0.5H. The core is the L::
 
     core area = W H - (0.4 W)(0.5 H) = 0.8 W H = 0.4 W^2
 
-The outline is fixed at RTL freeze for a utilization of 54% of the L. For a
-total cell and macro area A::
+The die is the L itself, so that the notch edges meet the depth unit with no
+gap. The core is the same L set in by a margin m of 0.54 um (two rows) on
+every edge. The row rails are centred on row edges, and with no margin the
+rails of the outer rows would straddle the die edge, and the rail along the
+notch's south edge would lie in the notch's obstruction, where the grid
+generator drops its vias and cuts off the taps of that row. The core area is
+then::
 
-    0.54 * 0.4 W^2 = A,   so   W = sqrt(2.5 A / 0.54)   and   H = W / 2
+    core area = (W - 2m)(H - 2m) - (0.4 W)(0.5 H) = 1.6 H^2 - 6 m H + 4 m^2
 
-H is rounded up to an even number of rows (0.270 um). W = 2H is then a whole
-number of sites (0.054 um), and the notch edges fall on whole rows and sites.
-Die and core share the outline, so that the notch edges meet the depth unit
-with no gap.
+The outline is fixed at RTL freeze for a utilization of 54% of the L core.
+For a total cell and macro area A at synthesis, H solves
+1.6 H^2 - 6 m H + 4 m^2 = A / 0.54, and W = 2H. H is rounded to a whole
+number of pairs of rows (0.54 um), so W = 2H is a whole number of sites
+(0.054 um), and the notch edges fall on whole rows and sites.
 
-The database holds the bounding box with the notch blocked, so a utilization
-report over the box reads 0.8 times the figure over the L (43% for 54%). The
-project's floorplan check measures over the L.
+The floorplan check measures utilization over the L core, from the
+synthesized area, and reports the placed figure beside it.
 
 The macro area is fixed by the kit's abstracts: five 64x64 register files of
 8.36 by 28.0 um, four 128x64 register files of 8.36 by 33.6 um and the 64x256
-staging RAM of 33.25 by 46.8 um. The cell area comes from the first synthesis.
+staging RAM of 33.25 by 46.8 um. The cell area comes from synthesis. The
+outline below is the first placement's (run 02 of the run records); it moves
+with the RTL until RTL freeze.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - estimate
-     - at RTL freeze
+     - first placement
    * - standard-cell area
      - 8,000 um2
-     -
+     - 9,699 um2
    * - macro area
      - 3,850 um2
      - 3,850 um2
    * - A
      - 11,850 um2
-     -
+     - 13,549 um2
    * - rows
      - 434
-     -
+     - 466
    * - H
      - 117.18 um
-     -
+     - 126.90 um
    * - W
      - 234.36 um
-     -
+     - 253.80 um
    * - notch (width by height)
      - 93.74 by 58.59 um
-     -
+     - 101.52 by 63.45 um
    * - core area of the L
      - 21,970 um2
-     -
-   * - utilization of the L
+     - 25,356 um2
+   * - utilization of the L core
      - 53.9%
-     -
+     - 53.4%
 
 Regions
 -------
@@ -152,7 +159,7 @@ M4 and M5, 0.256 um on M6 and M7).
        ``quad_op``, ``quad_addr``, ``quad_coverage``
      - 47
      - 5 um
-   * - south edge, from the staging channel to x = 0.6W
+   * - south edge, from the staging channel to the cache row
      - ``l2_`` ports
      - 556
      - 61 um
@@ -162,8 +169,9 @@ M4 and M5, 0.256 um on M6 and M7).
      - 112
      - 12 um
 
-In the estimated outline the L2 pins have about 97 um of the south edge
-between the staging channel and x = 0.6W.
+The L2 pins run from the staging channel to the channel west of the cache
+row (x from 43.8 to 128.0 um in the first placement), so that no pin sits
+under the cache row.
 
 Routing layers
 --------------
@@ -205,8 +213,8 @@ Bumps sit over the block at 50 um pitch, centred at (25 + 50i, 25 + 50j) um
 from the southwest corner of the bounding box. A bump is VDD where i + j is
 even and VSS where it is odd, so both nets alternate along every row and
 column, and every bump has a strap of its own net on M8 and on M9 beneath it.
-Bumps over the notch belong to the depth unit. For the estimated outline eight
-bump sites fall on the L, four of each net.
+Bumps over the notch belong to the depth unit. In the first placement 11
+bump sites fall on the L.
 
 Each bump is modelled as several source points along the M9 strap of its net
 under the bump's pad. M9 is thin, and a single point would force the whole bump
@@ -371,3 +379,5 @@ within each. Chain 15 holds the ``reg_clk`` flops. No chain ends on a
 synchronizer's first stage, since that flop captures an asynchronous input and
 its value cannot be predicted. Shift runs at 100 MHz with ``scan_en`` and
 ``test_mode`` high, and in test mode the resets come straight from the pins.
+The tester holds both resets inactive while it shifts, and the shift-mode
+constraints state this by case analysis.
