@@ -1,0 +1,86 @@
+set design rop_slice
+set build $::env(BUILD)
+set reports $build/reports
+set func_sdc $::env(FUNC_SDC)
+set shift_sdc $::env(SHIFT_SDC)
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+
+# LVT comes first, so flops, tie cells and clock buffers are LVT. RVT is left out:
+# at 1 GHz in SS nearly every path needs LVT, and leakage recovery comes after the tree.
+set vt_tags {L SL}
+set primary_vt L
+set fast_vt SL
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# macros
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $lef_dir/$master.lef
+  lappend macro_libs $lib_dir/$master.lib
+}
+
+proc cell_liberty {corner vts} {
+  global lib_dir
+  set files {}
+  foreach vt $vts {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set found [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]
+      if {[llength $found] != 1} {
+        error "expected one $group ${vt}VT $corner library, found: $found"
+      }
+      lappend files {*}$found
+    }
+  }
+  return $files
+}
+
+# The kit bars the xp sizes to ease congestion. DFFHQx4 and the set/reset flop have no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN*}
+
+# synthesis
+# Scan flops come from the swap after the floorplan, and clock gates only from the RTL.
+set synthesis_dont_use [concat $dont_use {SDF* ICG*}]
+set abc_delay_ps 700
+set abc_driver BUFx2_ASAP7_75t_$primary_vt
+set abc_load_ff 3.9
+set tie_high [list TIEHIx1_ASAP7_75t_$primary_vt H]
+set tie_low [list TIELOx1_ASAP7_75t_$primary_vt L]
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set core_margin 0.54
+set notch_x 0.6
+set notch_y 0.5
+set vertical_edge_layers {M4 M6}
+set horizontal_edge_layers {M5 M7}
+set pin_step 0.128
+set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+set tap_distance 25
+set macro_channel 10.0
+set macro_halo 2.0
+
+# power grid
+set bump_pitch 50.0
+set bump_pad 16.0
+set top_strap_width 1.6
+
+# placement
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+
+# repair
+set slvt_share_max 0.25
+set setup_margin_ps 0

@@ -1,0 +1,189 @@
+source flow/load.tcl
+
+# netlist
+read_lef $tech_lef
+foreach file [concat $cell_lefs $macro_lefs] {
+  read_lef $file
+}
+read_verilog $build/synth.v
+link_design $design
+read_constraints $func_sdc
+check_constraints
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+# With W = 2H, margin m and the notch taking 0.4W by 0.5H, the L core has area 1.6 H^2 - 6 m H + 4 m^2.
+# H is rounded up to two rows, which puts the notch corner on a row boundary and on a whole site.
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set core_target [expr {$cell_area / ($::env(UTILIZATION) / 100.0)}]
+set m $core_margin
+set height [expr {(6 * $m + sqrt(36 * $m * $m - 6.4 * (4 * $m * $m - $core_target))) / 3.2}]
+set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+set width [expr {2 * $height}]
+set inner_x [expr {$notch_x * $width}]
+set inner_y [expr {$notch_y * $height}]
+set core_area [expr {($width - 2 * $m) * ($height - 2 * $m) - ($width - $inner_x) * ($height - $inner_y)}]
+puts [format "outline W %.3f um, H %.3f um, notch from x %.3f and y %.3f, L core %.1f um2" \
+  $width $height $inner_x $inner_y $core_area]
+puts [format "cells and macros %.1f um2, utilization %.1f%%" $cell_area [expr {100 * $cell_area / $core_area}]]
+
+# The core is set in from every edge of the L, so that the rails along the outer rows stay inside the die
+# and clear of the notch.
+set die_outline [list 0 0 $width 0 $width $inner_y $inner_x $inner_y $inner_x $height 0 $height]
+set core_outline [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$inner_y - $m}] \
+  [expr {$inner_x - $m}] [expr {$inner_y - $m}] [expr {$inner_x - $m}] [expr {$height - $m}] $m [expr {$height - $m}]]
+initialize_floorplan -site $site -die_area $die_outline -core_area $core_outline
+source $platform/openRoad/make_tracks.tcl
+
+# notch
+set notch [list [expr {round($inner_x * $dbu)}] [expr {round($inner_y * $dbu)}] \
+  [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
+odb::dbBlockage_create $block {*}$notch
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch
+  }
+}
+
+# macro groups
+proc find_macro {pattern} {
+  global macros
+  set found {}
+  foreach inst $macros {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro for $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+set staging [find_macro *u_staging.*]
+set row [list [find_macro *u_mask.*]]
+foreach plane {plane0 plane1 pool2 pool3} {
+  lappend row [find_macro *u_${plane}_lo.*] [find_macro *u_${plane}_hi.*]
+}
+if {[llength $macros] != [llength $row] + 1} {
+  error "[llength $macros] macros, expected [expr {[llength $row] + 1}]"
+}
+
+# cache row
+# R0 puts a macro's pins on its west edge. The mask faces west towards the inner corner, and each
+# plane follows as a pair, _lo in MY and _hi in R0, whose pin edges face one common channel.
+# The row is flush with the south and east edges, the pool macros at the far end. Each macro
+# starts on a whole site, so the rows beside it end cleanly.
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set offsets {}
+set offset 0.0
+set index 0
+foreach inst $row {
+  lappend offsets $offset
+  set macro_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set offset [expr {ceil(($offset + $macro_width + ($index % 2 ? $macro_channel : 0)) / $site_width - 1e-6) * $site_width}]
+  incr index
+}
+set row_width [expr {[lindex $offsets end] + $macro_width}]
+set cache_row_x [expr {$m + floor(($width - 2 * $m - $row_width) / $site_width + 1e-6) * $site_width}]
+set index 0
+foreach inst $row offset $offsets {
+  set orientation [expr {$index % 2 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list [expr {$cache_row_x + $offset}] $m] \
+    -orientation $orientation -exact
+  incr index
+}
+
+# staging buffer
+# Flush with the southwest corner and mirrored, so that its pins face east towards the L2 logic.
+place_macro -macro_name [$staging getName] -location [list $m $m] -orientation MY -exact
+set staging_east [expr {$m + double([[$staging getMaster] getWidth]) / $dbu}]
+set staging_top [expr {$m + double([[$staging getMaster] getHeight]) / $dbu}]
+
+check_macros
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+}
+
+# taps
+# The halo removes rows next to every macro, which is the macros' keep-out.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+# Places pins from a start point along an edge, alternating between two layers. The step keeps
+# each layer at one pin every four tracks or wider. Inward points from the edge into the core.
+proc place_pin_row {pins layers start direction step inward} {
+  lassign $start x y
+  lassign $direction dx dy
+  lassign $inward ix iy
+  set length 0.4
+  set index 0
+  foreach pin $pins {
+    set layer [lindex $layers [expr {$index % 2}]]
+    if {$dx != 0} {
+      set size [list 0.064 $length]
+      set location [list $x [expr {$y + $iy * $length / 2}]]
+    } else {
+      set size [list $length 0.064]
+      set location [list [expr {$x + $ix * $length / 2}] $y]
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
+    set x [expr {$x + $dx * $step}]
+    set y [expr {$y + $dy * $step}]
+    incr index
+  }
+}
+
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# The quads arrive on the notch's inner edges, with clk nearest the corner so that its tree
+# spreads into both arms. The color bus climbs the notch's west edge.
+set quad_control [concat clk [port_names quad_valid] [port_names quad_ready] [port_names quad_op*] \
+  [port_names quad_addr*] [port_names quad_coverage*]]
+place_pin_row $quad_control $horizontal_edge_layers [list [expr {$inner_x + 0.5}] $inner_y] {1 0} $pin_step {0 -1}
+place_pin_row [port_names quad_color*] $vertical_edge_layers [list $inner_x [expr {$inner_y + 0.5}]] {0 1} $pin_step {-1 0}
+
+# The L2 pins fill the south edge between the staging channel and the channel west of the cache row.
+set l2 [port_names l2_*]
+set l2_start [expr {$staging_east + $macro_channel}]
+set l2_step [expr {($cache_row_x - $macro_channel - $l2_start) / [llength $l2]}]
+if {$l2_step < $pin_step} {
+  error [format "L2 pins need %.1f um of the south edge, %.1f um is free" \
+    [expr {$pin_step * [llength $l2]}] [expr {$cache_row_x - $macro_channel - $l2_start}]]
+}
+place_pin_row $l2 $horizontal_edge_layers [list $l2_start 0] {1 0} $l2_step {0 1}
+
+# The register port, resets and test pins sit on the west edge just north of the staging buffer.
+set west [concat rst_n reg_clk reg_rst_n [port_names reg_req] [port_names reg_write] [port_names reg_addr*] \
+  [port_names reg_wdata*] [port_names reg_ack] [port_names reg_rdata*] scan_en test_mode \
+  [port_names scan_in*] [port_names scan_out*]]
+place_pin_row $west $vertical_edge_layers [list 0 [expr {$staging_top + $macro_halo + 1.0}]] {0 1} $pin_step {1 0}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "pins without a place: $unplaced"
+}
+
+write_db $build/floorplan.odb
