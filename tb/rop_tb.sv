@@ -1733,6 +1733,16 @@ module rop_tb;
       check_reg(8'(a), shadow[a]);
     end
 
+    // every pair of blend factors, each over multi-pass blends and checked by resolves
+    for (int code = 0; code < 64; code++) begin
+      set_reg(REG_BLEND_STATE, {25'b0, 3'(code / 8), 1'b0, 3'(code % 8)});
+      for (int n = 0; n < 3; n++) begin
+        address = range(0, 31);
+        put(OP_BLEND, blocks[address / 4], address % 4, random_colors(), 16'hffff);
+        put(OP_RESOLVE, blocks[address / 4], 0, '0, '0);
+      end
+    end
+
     // counter reads while quads flow
     for (int n = 0; n < 300; n++) begin
       address = range(0, 31);
@@ -2018,6 +2028,44 @@ module rop_tb;
       end
       model_register(REG_BLEND_CONSTANT, value);
     end
+
+    // In test mode each reset acts from its pin, so reg_ack and quad_ready fall one edge after
+    // their resets do, where the synchronizers alone would take three.
+    wait_quiet(48);
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(posedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= REG_CLEAR_COLOR;
+    do begin
+      @(posedge reg_clk);
+    end while (reg_ack !== 1'b1);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    #(0.1);
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack high one reg_clk edge into a register-port reset in test mode");
+    end
+    repeat (8) @(posedge reg_clk);
+    reg_req <= 1'b0;
+    reg_rst_n <= 1'b1;
+    repeat (4) @(posedge reg_clk);
+    fork
+      core_reset();
+      begin
+        cycles(2);
+        #(0.1);
+        if (quad_ready !== 1'b0) begin
+          fail("quad_ready high one clk edge into a core reset in test mode");
+        end
+      end
+    join
+    after_core_reset(0);
+    @(negedge clk);
+    test_mode = 1'b0;
+    configure();
 
     // every unit idle with tags valid, then a core reset: the slice must start empty
     set_l2(16, 2, 30, 4);
