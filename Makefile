@@ -35,7 +35,7 @@ define openroad_stage
 endef
 
 .PHONY: synth floorplan pdn scan global_place scan_stitch repair place timing image check-floorplan \
-	ci ci-place check-selftest
+	ci ci-place
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -99,13 +99,11 @@ ci-place:
 
 ci:
 	@status=0; start=$$SECONDS; \
-	$(SIGNOFF) run signoff/rop_slice.toml --only lock,design,bench || status=1; \
+	$(SIGNOFF) run signoff/rop_slice.toml -j $(THREADS) --only lock,design,bench,mutants || status=1; \
 	$(MAKE) --no-print-directory ci-place || status=1; \
 	$(SIGNOFF) run signoff/rop_slice.toml --early $(CI_BUILD)/scan_stitch.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan BUILD=$(CI_BUILD) CHECK_DB=scan_stitch.odb || status=1; \
 	echo "ci: $$((SECONDS - start)) s, $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
 
-# Feeds each gate of the flow and each floorplan check one bad input and expects it to fail.
-check-selftest: $(BUILD)/scan_stitch.odb
-	scripts/check_selftest.sh $(BUILD)
+include model/model.mk

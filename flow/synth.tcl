@@ -34,6 +34,9 @@ close $file
 setattr -set keep 1 t:ICGx1_ASAP7_75t_$primary_vt
 
 # generic synthesis
+# The blend lane holds the loop of the design. It is mapped on its own, because ABC relaxes every
+# cone of a module to the delay of that module's slowest path.
+setattr -mod -set keep_hierarchy 1 rop_blend_lane*
 synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
@@ -57,6 +60,9 @@ foreach file $map_liberty {
   lappend liberty_args -liberty $file
 }
 abc -D $abc_delay_ps -constr $build/abc.constr {*}$liberty_args {*}$dont_use_args
+setattr -mod -unset keep_hierarchy rop_blend_lane*
+flatten
+opt_clean -purge
 
 # netlist cleanup
 splitnets

@@ -46,7 +46,7 @@ module rop_blend_dispatch
   output logic [BLEND_LANES*PIXEL_W-1:0] lane_source,
   output logic [BLEND_LANES*PIXEL_W-1:0] lane_destination,
   output logic [BLEND_LANES*BLEND_LANES-1:0] lane_bypass,
-  output logic [BLEND_LANES*64-1:0]      lane_source_term,
+  output logic [BLEND_LANES*PIXEL_W-1:0] lane_source_factor,
   output logic [BLEND_LANES-1:0]         lane_source_from_alpha,
   output logic [BLEND_LANES-1:0]         lane_source_invert,
   output logic [BLEND_LANES*PIXEL_W-1:0] lane_destination_factor,
@@ -92,7 +92,7 @@ module rop_blend_dispatch
   );
 
   // BL1 takes the MAT quad whenever it holds no quad for another pass. Without a load it empties, so
-  // the late load decision, which waits for the slot rule, stays off these registers.
+  // the load decision stays off these registers.
   assign hold = bl1_valid && !bl1_last;
   assign next_addr = hold ? bl1_addr : load_addr;
   assign next_planes = hold ? bl1_planes : load_planes;
@@ -207,12 +207,11 @@ module rop_blend_dispatch
     logic [1:0]             pixel;
     logic [1:0]             slot;
     logic [PIXEL_W-1:0]     source_factor;
-    logic [63:0]            source_term;
     logic [PIXEL_W-1:0]     destination_factor;
     logic [PIXEL_W-1:0]     source_q;
     logic [PIXEL_W-1:0]     destination_q;
     logic [BLEND_LANES-1:0] bypass_q;
-    logic [63:0]            source_term_q;
+    logic [PIXEL_W-1:0]     source_factor_q;
     logic                   source_from_alpha_q;
     logic                   source_invert_q;
     logic [PIXEL_W-1:0]     destination_factor_q;
@@ -257,18 +256,6 @@ module rop_blend_dispatch
       endcase
     end
 
-    // source product and rounding constant, zero product when the factor is the destination alpha
-    for (genvar channel = 0; channel < 4; channel++) begin : g_term
-      logic [7:0] channel_color;
-      logic [7:0] channel_factor;
-
-      assign channel_color = source[8*channel +: 8];
-      assign channel_factor = source_factor[8*channel +: 8];
-      assign source_term[16*channel +: 16] = {8'd0, channel_color} * {8'd0, channel_factor}
-                                             + {8'd0, channel_color & {8{channel_factor[7]}}}
-                                             + 16'd128;
-    end
-
     always_comb begin
       case (destination_code)
         FACTOR_ONE: destination_factor = '1;
@@ -292,7 +279,7 @@ module rop_blend_dispatch
       source_q <= source;
       destination_q <= destination;
       bypass_q <= bypass;
-      source_term_q <= source_term;
+      source_factor_q <= source_factor;
       source_from_alpha_q <= source_code == FACTOR_DST_ALPHA || source_code == FACTOR_INV_DST_ALPHA;
       source_invert_q <= source_code == FACTOR_INV_DST_ALPHA;
       destination_factor_q <= destination_factor;
@@ -305,7 +292,7 @@ module rop_blend_dispatch
     assign lane_source[lane*PIXEL_W +: PIXEL_W] = source_q;
     assign lane_destination[lane*PIXEL_W +: PIXEL_W] = destination_q;
     assign lane_bypass[lane*BLEND_LANES +: BLEND_LANES] = bypass_q;
-    assign lane_source_term[lane*64 +: 64] = source_term_q;
+    assign lane_source_factor[lane*PIXEL_W +: PIXEL_W] = source_factor_q;
     assign lane_source_from_alpha[lane] = source_from_alpha_q;
     assign lane_source_invert[lane] = source_invert_q;
     assign lane_destination_factor[lane*PIXEL_W +: PIXEL_W] = destination_factor_q;

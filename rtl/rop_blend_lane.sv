@@ -8,7 +8,7 @@ module rop_blend_lane
   // BL2 inputs, from the dispatch registers
   input  logic                           valid,
   input  logic [PIXEL_W-1:0]             source,
-  input  logic [4*16-1:0]                source_term,
+  input  logic [PIXEL_W-1:0]             source_factor,
   input  logic [PIXEL_W-1:0]             destination,
   input  logic [BLEND_LANES-1:0]         bypass,
   input  logic                           source_from_alpha,
@@ -33,8 +33,8 @@ module rop_blend_lane
   logic                 gated_clk;
   logic [CANDIDATES-1:0] pick;
   logic [PIXEL_W-1:0]   candidate [CANDIDATES];
-  logic [4:0]           source_digit [4];
-  logic [4:0]           alpha_digit [4];
+  logic [4:0]           source_alpha_digit [4];
+  logic [4:0]           destination_alpha_digit [4];
   logic [PIXEL_W-1:0]   blended;
 
   // one-hot radix-4 digit, the top bit of the factor added to the lowest digit
@@ -65,6 +65,26 @@ module rop_blend_lane
     compress = {majority(partial, fourth, transfer) << 1, partial ^ (fourth ^ transfer)};
   endfunction
 
+  // The final add is a written-out Kogge-Stone prefix, so that mapping cannot fall back to a
+  // ripple carry on this loop.
+  function automatic logic [16:0] prefix_add(input logic [16:0] first, input logic [16:0] second);
+    logic [16:0] generate_bits;
+    logic [16:0] propagate_bits;
+    logic [16:0] carry_generate;
+    logic [16:0] carry_propagate;
+    generate_bits = first & second;
+    propagate_bits = first ^ second;
+    carry_generate = generate_bits;
+    carry_propagate = propagate_bits;
+    for (int span = 1; span < 17; span = span * 2) begin
+      for (int index = 16; index >= span; index--) begin
+        carry_generate[index] = carry_generate[index] | (carry_propagate[index] & carry_generate[index - span]);
+        carry_propagate[index] = carry_propagate[index] & carry_propagate[index - span];
+      end
+    end
+    prefix_add = propagate_bits ^ {carry_generate[15:0], 1'b0};
+  endfunction
+
   // destination candidates: the result registers for the bypass, else the BL1 destination
   assign pick = {~|bypass, bypass};
 
@@ -80,20 +100,20 @@ module rop_blend_lane
   // the bypass select comes after them and the loop starts at the partial-product rows.
   always_comb begin
     for (int position = 0; position < 4; position++) begin
-      source_digit[position] = '0;
-      alpha_digit[position] = '0;
+      source_alpha_digit[position] = '0;
+      destination_alpha_digit[position] = '0;
       for (int index = 0; index < CANDIDATES; index++) begin
-        source_digit[position] = source_digit[position]
-                                 | (digit(candidate[index][31:24] ^ {8{source_invert}}, position) & {5{pick[index]}});
-        alpha_digit[position] = alpha_digit[position]
+        source_alpha_digit[position] = source_alpha_digit[position]
+                                       | (digit(candidate[index][31:24] ^ {8{source_invert}}, position) & {5{pick[index]}});
+        destination_alpha_digit[position] = destination_alpha_digit[position]
                                 | (digit(candidate[index][31:24] ^ {8{destination_invert}}, position) & {5{pick[index]}});
       end
     end
   end
 
-  // Only the products with a destination operand are formed here. BL1 gives the source product
-  // with the rounding constant (source_term) unless the source factor is the destination alpha.
-  // Both products are radix 4, so the loop sees eight rows and two levels of 4:2 compressors.
+  // Both products are radix 4 with the rounding constant in the lowest source row, so the loop
+  // sees eight rows and two levels of 4:2 compressors. A factor without the destination alpha
+  // comes from BL1 and only its digits are formed here.
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     logic [7:0]  source_channel;
     logic [7:0]  destination_channel;
@@ -101,6 +121,7 @@ module rop_blend_lane
     logic [16:0] source_multiple [5];
     logic [16:0] source_rounded [5];
     logic [16:0] destination_multiple [5];
+    logic [4:0]  source_digit [4];
     logic [4:0]  destination_digit [4];
     logic [16:0] rows [8];
     logic [16:0] level1 [4];
@@ -121,7 +142,9 @@ module rop_blend_lane
     end
 
     for (genvar position = 0; position < 4; position++) begin : g_digit
-      assign destination_digit[position] = destination_from_alpha ? alpha_digit[position]
+      assign source_digit[position] = source_from_alpha ? source_alpha_digit[position]
+                                                        : digit(source_factor[8*channel +: 8], position);
+      assign destination_digit[position] = destination_from_alpha ? destination_alpha_digit[position]
                                                                   : digit(destination_factor[8*channel +: 8], position);
     end
 
@@ -142,10 +165,10 @@ module rop_blend_lane
     end
 
     always_comb begin
-      rows[0] = 17'(source_term[16*channel +: 16]) & {17{!source_from_alpha}};
+      rows[0] = '0;
       rows[4] = '0;
       for (int multiple = 0; multiple < 5; multiple++) begin
-        rows[0] = rows[0] | (source_rounded[multiple] & {17{source_from_alpha && source_digit[0][multiple]}});
+        rows[0] = rows[0] | (source_rounded[multiple] & {17{source_digit[0][multiple]}});
         rows[4] = rows[4] | (destination_multiple[multiple] & {17{destination_digit[0][multiple]}});
       end
       for (int position = 1; position < 4; position++) begin
@@ -154,7 +177,7 @@ module rop_blend_lane
         for (int multiple = 1; multiple < 4; multiple++) begin
           rows[position] = rows[position]
                            | ((source_multiple[multiple] << (2*position))
-                              & {17{source_from_alpha && source_digit[position][multiple]}});
+                              & {17{source_digit[position][multiple]}});
           rows[4 + position] = rows[4 + position]
                                | ((destination_multiple[multiple] << (2*position))
                                   & {17{destination_digit[position][multiple]}});
@@ -170,7 +193,7 @@ module rop_blend_lane
 
     assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2], level1[3]);
 
-    assign sum = level2[0] + level2[1];
+    assign sum = prefix_add(level2[0], level2[1]);
 
     assign blended[8*channel +: 8] = sum[16] ? 8'hff : sum[15:8];
   end

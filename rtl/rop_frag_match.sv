@@ -398,19 +398,27 @@ module rop_frag_match
   end
 
   // fragment order is pixel 0 to 3, input slot ascending
+  // Ranks add a pixel offset to the count inside the pixel, which keeps the sum two adders deep.
   always_comb begin
-    logic [4:0] offset;
-    offset = '0;
+    logic [2:0] pixel_fragments [4];
+    logic [3:0] offset [4];
     for (int pixel = 0; pixel < 4; pixel++) begin
-      logic [4:0] running;
-      running = offset;
-      for (int k = 0; k < 4; k++) begin
-        ranks[4*(4*pixel + k) +: 4] = running[3:0];
-        running = running + {4'd0, fragments[4*pixel + k]};
-      end
-      offset = running;
+      logic [4:0] total;
+      total = ones(fragments[4*pixel +: 4]);
+      pixel_fragments[pixel] = {total[4], total[2] | total[3], total[1] | total[3]};
     end
-    count = offset;
+    offset[0] = '0;
+    offset[1] = 4'(pixel_fragments[0]);
+    offset[2] = 4'(pixel_fragments[0]) + 4'(pixel_fragments[1]);
+    offset[3] = offset[2] + 4'(pixel_fragments[2]);
+    count = 5'(offset[2]) + 5'(pixel_fragments[2]) + 5'(pixel_fragments[3]);
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [4:0] below;
+        below = ones(4'(fragments[4*pixel +: 4] & 4'((1 << k) - 1)));
+        ranks[4*(4*pixel + k) +: 4] = offset[pixel] + {2'b00, below[2] | below[3], below[1] | below[3]};
+      end
+    end
   end
 
   always_comb begin

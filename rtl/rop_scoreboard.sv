@@ -547,7 +547,8 @@ module rop_scoreboard
     endcase
   end
 
-  assign tag_write_tag = state == EVICT || state == FILL || state == EXPAND;
+  // the sequencer's tag writes, decoded apart from MAT's late block-state write
+  assign tag_write_tag = state == EVICT || ((state == FILL || state == EXPAND) && cmd_done);
   assign tag_write_hint = mat_valid || state == EVICT || state == FILL || state == EXPAND;
   assign tag_write_hint_slot = mat_valid ? mat_slot : sequence_slot;
 

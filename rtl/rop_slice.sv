@@ -164,7 +164,7 @@ module rop_slice
   logic [BLEND_LANES*PIXEL_W-1:0] lane_source;
   logic [BLEND_LANES*PIXEL_W-1:0] lane_destination;
   logic [BLEND_LANES*BLEND_LANES-1:0] lane_bypass;
-  logic [BLEND_LANES*64-1:0] lane_source_term;
+  logic [BLEND_LANES*PIXEL_W-1:0] lane_source_factor;
   logic [BLEND_LANES-1:0]   lane_source_from_alpha;
   logic [BLEND_LANES-1:0]   lane_source_invert;
   logic [BLEND_LANES*PIXEL_W-1:0] lane_destination_factor;
@@ -572,7 +572,7 @@ module rop_slice
     .lane_source(lane_source),
     .lane_destination(lane_destination),
     .lane_bypass(lane_bypass),
-    .lane_source_term(lane_source_term),
+    .lane_source_factor(lane_source_factor),
     .lane_source_from_alpha(lane_source_from_alpha),
     .lane_source_invert(lane_source_invert),
     .lane_destination_factor(lane_destination_factor),
@@ -591,7 +591,7 @@ module rop_slice
       .source(lane_source[i*PIXEL_W +: PIXEL_W]),
       .destination(lane_destination[i*PIXEL_W +: PIXEL_W]),
       .bypass(lane_bypass[i*BLEND_LANES +: BLEND_LANES]),
-      .source_term(lane_source_term[i*64 +: 64]),
+      .source_factor(lane_source_factor[i*PIXEL_W +: PIXEL_W]),
       .source_from_alpha(lane_source_from_alpha[i]),
       .source_invert(lane_source_invert[i]),
       .destination_factor(lane_destination_factor[i*PIXEL_W +: PIXEL_W]),

@@ -170,14 +170,14 @@ module rop_tags
     always_ff @(posedge entry_clk) begin
       if (reset) begin
         entry_valid <= 1'b0;
-      end else if (entry_write && write_tag) begin
+      end else if (write_tag && write_slot == 5'(tag)) begin
         entry_valid <= write_valid;
       end
     end
 
     // MAT rewrites the block state only, never the address or valid
     always_ff @(posedge entry_clk) begin
-      if (entry_write && write_tag) begin
+      if (write_tag && write_slot == 5'(tag)) begin
         entry_block <= write_block;
       end
       if (entry_write) begin
