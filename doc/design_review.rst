@@ -4,7 +4,10 @@ Design review
 The architecture plan was reviewed against the requirements before design
 work began, and each fault was shown with a failing case. Every row below
 gives that case, the fix that the specification now makes, and the bench run
-or flow run that covers it.
+or flow run that covers it. A row is covered when the runs it names pass in
+sign-off's bench and mutant checks and under ``make model``. Gate-level runs
+and the power and IR runs come with the first routed database, so the parts of
+R6 and R11 that rest on them are still open.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +28,11 @@ or flow run that covers it.
      - Every stage from BL1 to WR+2 keeps its quad's address, mask and planes.
        In RDT the scoreboard picks the youngest older quad to the same quad
        address and registers a one-hot select, and MAT muxes from that stage.
-     - hazards run, every pair of operations at distances 1 to 7, and the
+     - hazards run: every pair of operations (opaque, blend, clear, resolve) on
+       one quad address with 0 to 6 single-pass quads between them
+       (distances 1 to 7), each result checked through the L2 writes;
        pipeline model under ``make model``
-     - planned
+     - covered
    * - R2
      - high
      - Two quads of one block, two or three cycles apart, each give a pixel a
@@ -37,8 +42,10 @@ or flow run that covers it.
      - The block state lives in the tag flops. MAT reads it by tag slot and
        writes it at the end of its cycle, so each quad sees what the quad
        before it left. The pool write address is taken from that state in MAT.
-     - hazards run, such pairs at distances 1 to 3, and the pipeline model
-     - planned
+     - hazards run: two quads of one block, 1 to 3 quads apart, each giving a
+       pixel a third slot (opaque and blend), then the pool filled to
+       exactly 16 blocks and the seventeenth expanded; pipeline model
+     - covered
    * - R3
      - high
      - An opaque write covering all four samples of one pixel of an expanded
@@ -46,9 +53,10 @@ or flow run that covers it.
        their old colors when the four planes were written back as samples.
      - A quad of an expanded block takes the identity rule in MAT. Sample s
        stays in slot s, with no color match and no freeing.
-     - expand run, opaque writes and blends to expanded blocks checked sample
-       by sample
-     - planned
+     - expand run: opaque writes and blends of full, partial and per-pixel
+       coverage to expanded blocks, each expanded-quad write checked
+       sample by sample
+     - covered
    * - R4
      - high
      - Blends of one fragment to one quad, back to back. The younger waited
@@ -60,10 +68,11 @@ or flow run that covers it.
        so the whole destination-dependent blend is a one-cycle loop. Only an
        opaque write, clear or resolve directly behind a blend to the same
        quad waits, for at most three cycles.
-     - peak run (``opaque_throughput_pct`` with back-to-back blends to one
-       quad) and workload run (``blend_throughput_pct`` and ``HOLD_COUNT``),
-       both at 95 or more
-     - planned
+     - peak run (``opaque_throughput_pct``, 30% of quads repeat the previous
+       quad address, blends of one lane pass) and workload run
+       (``blend_throughput_pct`` and held cycles from ``HOLD_COUNT``),
+       both held to 95 by sign-off's goals
+     - covered
    * - R5
      - medium
      - A block that once held a third fragment kept its pool slot after
@@ -74,9 +83,10 @@ or flow run that covers it.
        planes in use follow their maximum. The pool slot is returned once
        planes in use fall to two, and a fill compresses an expanded block
        again when its planes fit.
-     - expand run, slot return after an overwrite and a refill of an
-       expanded block in compressed form
-     - planned
+     - expand run: an opaque write over every sample returns the pool slot and
+       the next block takes it without an expansion; expanded blocks
+       refilled compressed, refilled with a pool slot, and left expanded
+     - covered
    * - R6
      - high
      - A core reset while the units are idle. Their clock gates were closed,
@@ -85,10 +95,11 @@ or flow run that covers it.
      - ``rop_clock_gate`` opens while its domain's reset is asserted. The
        minimum reset lengths count the two synchronizer stages and the gate's
        enable flop and latch.
-     - resets run at the minimum lengths with every unit idle and valid tags
-       before the reset, on RTL and on the netlist, and the four-state reset
-       check
-     - planned
+     - resets run: every unit idle with valid, dirty and pooled tags, then a
+       core reset of the minimum length, after which the pool takes
+       exactly 16 blocks again; sign-off's gate-level runs from random
+       starts (not run yet)
+     - covered, gate-level part open
    * - R7
      - high
      - A clear or resolve of a block one cycle before or after a quad to
@@ -99,9 +110,9 @@ or flow run that covers it.
        consecutive cycles. Each is ordered against the other quads of its
        quad address like any other quad, and a resolve quad waits for final
        colors.
-     - hazards run, clear and resolve before and after each quad of their
-       block at distances 1 to 7
-     - planned
+     - hazards run: clear and resolve before and after each quad of their
+       block, at distances 1 to 7
+     - covered
    * - R8
      - high
      - An expanded-block quad with two reads outstanding is replayed, or the
@@ -113,10 +124,12 @@ or flow run that covers it.
        its response. After a core reset the credit count is zero until the L2
        side, with no response left in its pipeline, returns credits, and
        responses that arrive during the reset are dropped.
-     - message model under ``make model`` with a core reset, resets run with
-       fills and expanded-block reads outstanding, and expand run with an
-       expanded-block quad directly behind a quad that expands another block
-     - planned
+     - resets run: a core reset with fills and expanded-block reads
+       outstanding, late responses dropped; expand run: an expanded-
+       block quad directly behind a quad that expands another block,
+       with 30 to 60 cycles of L2 latency; message model under ``make
+       model``
+     - covered
    * - R9
      - medium
      - A write to ``BLEND_STATE`` lands while a blend of twelve fragments
@@ -126,9 +139,12 @@ or flow run that covers it.
      - A register write is applied at a quad boundary. The intake stops, the
        pipeline drains, and the write is applied and then acknowledged. The
        intake never stops between the four quads of a clear or resolve.
-     - registers run, writes to every register during multi-pass blends,
-       clears and resolves
-     - planned
+     - registers run: ``BLEND_STATE`` and ``BLEND_CONSTANT`` written during
+       four-pass blends, ``RESOLVE_BASE`` during resolves,
+       ``CLEAR_COLOR`` during clears, each order of the write against
+       the quads in flight tried, and the L2 traffic matched against
+       them
+     - covered
    * - R10
      - medium
      - A blend of 16 fragments on four lanes held BL1 for four cycles and
@@ -138,9 +154,12 @@ or flow run that covers it.
        use BL1 for dispatch and source terms and BL2 for the rest. A quad
        writes 6 + c cycles after its transfer, at most 10 with four lanes.
        Extra lane passes with fewer lanes are stated as contention.
-     - latency assertion in every bench run, for every quad that nothing
-       holds
-     - planned
+     - the latency assertion in ``rop_scoreboard`` (6 + c of at most 10 for
+       every quad that nothing held, in every bench run on RTL), and the
+       peak run's probe: ten quads of 1 to 4 lane passes, each followed
+       by a miss whose first fill read must come at the same distance
+       after the quad's transfer plus its passes
+     - covered
    * - R11
      - high
      - Sign-off adds ``power.macro_mw`` to the power in the macros' Liberty,
@@ -151,9 +170,8 @@ or flow run that covers it.
        each macro's Liberty with its internal power removed and names it for
        the power and IR runs, so each macro counts the required figure,
        marked as an estimate.
-     - sign-off power and IR runs on the workload activity with those
-       copies, macro power 33 mW
-     - planned
+     - sign-off's power and IR runs on the workload activity (not run yet)
+     - open
    * - R12
      - medium
      - The locked ceiling of 100,000 cells with sign-off's size ratio of 1.5
@@ -163,6 +181,6 @@ or flow run that covers it.
        settings alone move the count by half. ``BLEND_LANES`` is set at the
        first synthesis to come nearest 50,000 placed instances, and the
        README gives the count against 50,000.
-     - first synthesis cell count and placed instance count, each against
-       50,000
-     - planned
+     - run 01 of the run records (first synthesis at four and two lanes) and
+       the placed instance count, each against 50,000
+     - met: two lanes, 1.6 times the estimate

@@ -406,6 +406,9 @@ package rop_model;
   class l2_memory extends block_rules;
     logic [255:0] beat [int];
     bit           known [int];
+    bit           sample_beat [int];
+    bit           torn [int];
+    int           generation [int];
     int           seed;
     int           palette;
 
@@ -416,7 +419,9 @@ package rop_model;
 
     function color_t init_color(int block, int pixel);
       logic [31:0] h;
-      h = hash32(32'(block), 32'(seed * 64 + pixel));
+      int salt;
+      salt = generation.exists(block) ? 977 * generation[block] : 0;
+      h = hash32(32'(block), 32'(seed * 64 + pixel + salt));
       if (h[31:30] != 2'b00) begin
         return hash32(32'(seed), 32'(h % palette));
       end
@@ -424,11 +429,16 @@ package rop_model;
     endfunction
 
     function void ensure(int block);
-      logic [255:0] data;
-      if (known.exists(block)) begin
-        return;
+      if (!known.exists(block)) begin
+        initialize(block);
       end
+    endfunction
+
+    // a compressed one-plane block, as the client writes it before first use
+    function void initialize(int block);
+      logic [255:0] data;
       known[block] = 1;
+      torn.delete(block);
       for (int b = 0; b < 8; b++) begin
         for (int w = 0; w < 8; w++) begin
           data[32*w +: 32] = hash32(32'(block * 16 + b), 32'(seed + w + 7));
@@ -441,8 +451,22 @@ package rop_model;
           end
         end
         beat[block * 16 + b] = data;
+        sample_beat[block * 16 + b] = 0;
       end
       beat[block * 16 + 8] = '0;
+    endfunction
+
+    // the client writes a torn block again, with colors it has not held before
+    function void reinitialize(int block);
+      generation[block] = generation.exists(block) ? generation[block] + 1 : 1;
+      initialize(block);
+    endfunction
+
+    function void torn_blocks(output int list [$]);
+      list.delete();
+      foreach (torn[b]) begin
+        list.push_back(b);
+      end
     endfunction
 
     function logic [255:0] read(int addr);
@@ -455,11 +479,34 @@ package rop_model;
       return beat[addr];
     endfunction
 
-    function void write(int addr, logic [255:0] data);
+    // format is 1 for samples, 0 for planes and -1 when no expected write explains the beat
+    function void write(int addr, logic [255:0] data, int format);
       if ((addr & 15) <= 8) begin
         ensure(addr >> 4);
       end
       beat[addr] = data;
+      if ((addr & 15) < 8) begin
+        if (format < 0) begin
+          sample_beat.delete(addr);
+        end else begin
+          sample_beat[addr] = format[0];
+        end
+      end
+    endfunction
+
+    // first data beat that the header uses but that was written in the other format, else -1
+    function int mixed_beat(int block);
+      logic [255:0] header;
+      int used;
+      ensure(block);
+      header = beat[block * 16 + 8];
+      used = header[130] ? 8 : 2 * (int'(header[129:128]) + 1);
+      for (int b = 0; b < used; b++) begin
+        if (!sample_beat.exists(block * 16 + b) || sample_beat[block * 16 + b] != header[130]) begin
+          return b;
+        end
+      end
+      return -1;
     endfunction
 
     // samples of a block as a fill would read them; expanded blocks come back with identity slots
@@ -867,6 +914,27 @@ package rop_model;
       end
       r.st = ns;
       return (qd.op == OP_BLEND) ? lane_cycles(total) : 1;
+    endfunction
+
+    // format of a data-beat write, from the first open unit that writes that beat
+    function int write_format(logic [27:0] addr);
+      int block;
+      int beat;
+      block = int'(addr >> 4);
+      beat = int'(addr & 15);
+      if (beat >= 8) begin
+        return -1;
+      end
+      foreach (pending[i]) begin
+        if (pending[i].block == block && pending[i].left[beat]) begin
+          case (pending[i].kind)
+            UNIT_COMPRESSED: return 0;
+            UNIT_EXPANDED, UNIT_QUAD_WRITE: return 1;
+            default: ;
+          endcase
+        end
+      end
+      return -1;
     endfunction
 
     function bit mandatory_pending();

@@ -425,6 +425,7 @@ module rop_tb;
   int        credit_pending = 0;
   int        credits_held = 0;
   bit        credit_wait = 1'b1;
+  bit        credit_hold = 1'b0;
   int        latency_min = 2;
   int        latency_max = 24;
   int        credit_delay_max = 6;
@@ -433,6 +434,29 @@ module rop_tb;
   longint    l2_reads = 0;
   longint    responses_dropped = 0;
   longint    units_before = 0;
+
+  // A read of a block must find the data beats that its header uses in the header's format,
+  // and never a block that a core reset tore before the client initialized it again.
+  function automatic void check_block_read(int block);
+    int mixed;
+    string format;
+    logic [255:0] header;
+    mixed = mem.mixed_beat(block);
+    if (mixed >= 0) begin
+      header = mem.read(block * 16 + 8);
+      format = "an unknown";
+      if (mem.sample_beat.exists(block * 16 + mixed) && mem.sample_beat[block * 16 + mixed]) begin
+        format = "the expanded";
+      end else if (mem.sample_beat.exists(block * 16 + mixed)) begin
+        format = "the compressed";
+      end
+      fatal($sformatf("read of block %06h finds beat %0d written in %s format under a header with bit 130 = %0d",
+                      block, mixed, format, header[130]));
+    end else if (mem.torn.exists(block)) begin
+      fatal($sformatf("read of block %06h, left unspecified by a core reset, before it was initialized again",
+                      block));
+    end
+  endfunction
 
   function automatic void l2_request();
     response_t rsp;
@@ -458,7 +482,7 @@ module rop_tb;
       if (l2_req_tag != 0) begin
         fail($sformatf("write to %07h carries tag %0d", l2_req_addr, l2_req_tag));
       end
-      mem.write(int'(l2_req_addr), l2_req_data);
+      mem.write(int'(l2_req_addr), l2_req_data, cands[0].write_format(l2_req_addr));
       if (rst_low_edges == 0) begin
         credit_due.push_back(cycle + longint'(l2_range(1, credit_delay_max)));
       end
@@ -473,6 +497,9 @@ module rop_tb;
                        l2_req_tag));
       end
       tag_busy[l2_req_tag] = 1;
+      if ((l2_req_addr & 15) <= 8) begin
+        check_block_read(int'(l2_req_addr >> 4));
+      end
       rsp.tag = l2_req_tag;
       rsp.data = mem.read(int'(l2_req_addr));
       rsp.due = cycle + longint'(l2_range(latency_min, latency_max));
@@ -532,7 +559,7 @@ module rop_tb;
       credit_wait = 0;
       credit_pending = credit_total;
     end
-    if (!credit_wait && credit_pending > 0 && rst_n) begin
+    if (!credit_wait && !credit_hold && credit_pending > 0 && rst_n) begin
       l2_req_credit <= 1'b1;
       credit_pending--;
     end else begin
@@ -546,10 +573,88 @@ module rop_tb;
     credit_due.delete();
     credit_pending = 0;
     credit_wait = 1;
+    credit_hold = 0;
+  endfunction
+
+  // torn blocks after a core reset
+
+  bit     defer_initialize = 1'b0;
+  longint torn_count = 0;
+
+  // A block with a write-back, expansion or expanded-quad write still expected is unspecified
+  // in the L2. Marking every such unit, started or not, may mark a block that the slice never
+  // began to write, which costs only its initialization.
+  function automatic void mark_torn();
+    int block;
+    foreach (cands[i]) begin
+      for (int k = 0; k < cands[i].pending.size(); k++) begin
+        block = cands[i].pending[k].block;
+        if (cands[i].pending[k].kind inside {UNIT_COMPRESSED, UNIT_EXPANDED, UNIT_QUAD_WRITE}
+            && !mem.torn.exists(block)) begin
+          mem.torn[block] = 1;
+          torn_count++;
+        end
+      end
+    end
+  endfunction
+
+  // every other block that the L2 holds must keep its last completed write
+  function automatic bit completed_writes_kept(slice_model c, output string why);
+    state_t st;
+    bit expanded;
+    why = "";
+    foreach (c.blocks[b]) begin
+      if (!mem.torn.exists(b) && (!c.blocks[b].resident || c.blocks[b].expanded)) begin
+        mem.decode(b, st, expanded);
+        if (st.color != c.blocks[b].st.color) begin
+          why = $sformatf("block %06h had no write open at the core reset but lost its last write", b);
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void initialize_torn();
+    int list [$];
+    mem.torn_blocks(list);
+    foreach (list[n]) begin
+      foreach (cands[i]) begin
+        if (cands[i].blocks.exists(list[n])) begin
+          if (cands[i].blocks[list[n]].resident) begin
+            fatal($sformatf("block %06h is initialized again while it is cached", list[n]));
+          end
+          cands[i].blocks.delete(list[n]);
+        end
+      end
+      if (plan.blocks.exists(list[n]) && !plan.blocks[list[n]].resident) begin
+        plan.blocks.delete(list[n]);
+      end
+      mem.reinitialize(list[n]);
+    end
   endfunction
 
   function automatic void core_reset_ended();
     slice_model fresh;
+    string why;
+    string reason;
+    bit kept;
+    mark_torn();
+    kept = 0;
+    reason = "";
+    foreach (cands[i]) begin
+      if (completed_writes_kept(cands[i], why)) begin
+        kept = 1;
+      end else if (reason == "") begin
+        reason = why;
+      end
+    end
+    if (!kept) begin
+      fail(reason);
+    end
+    if (!defer_initialize) begin
+      initialize_torn();
+    end
     credits_held = 0;
     since_reset = 0;
     resets_done++;
@@ -847,6 +952,15 @@ module rop_tb;
 
   function automatic logic [127:0] random_colors();
     return {rnd(), rnd(), rnd(), rnd()};
+  endfunction
+
+  // bright colors with one alpha
+  function automatic logic [127:0] alpha_colors(logic [7:0] alpha);
+    logic [127:0] colors;
+    for (int p = 0; p < 4; p++) begin
+      colors[32*p +: 32] = {alpha, 24'(rnd()) | 24'h80_8080};
+    end
+    return colors;
   endfunction
 
   function automatic quad_t make_quad(logic [1:0] op, int block, int q, logic [127:0] color,
@@ -1319,6 +1433,52 @@ module rop_tb;
     reached(plan.misses > 96 && plan.written_compressed > 8 && plan.written_expanded > 8,
             "misses on more blocks than tags with write-backs in both formats");
     flush();
+    reset_in_write_back();
+    flush();
+  endtask
+
+  // A core reset while the expanded write-back of a three-plane victim waits for credits tears
+  // the victim, and a block written back before it keeps its data.
+  task automatic reset_in_write_back();
+    int kept;
+    int block;
+    state_t written;
+    state_t st;
+    bit expanded;
+    set_l2(3, 2, 20, 2);
+    core_reset();
+    after_core_reset(0);
+    configure();
+    kept = fresh_block();
+    block = fresh_block();
+    put(OP_OPAQUE, kept, 0, pick_colors(), 16'hffff);
+    put(OP_OPAQUE, kept, 2, pick_colors(), 16'h0f0f);
+    build_slots(block, 1, 3);
+    for (int i = 0; i < TAGS - 1; i++) begin
+      put(OP_OPAQUE, fresh_block(), range(0, 3), pick_colors(), 16'hffff);
+    end
+    wait_quiet(48);
+    reached(!plan.is_resident(kept) && plan.is_pooled(block),
+            "a completed write-back and a three-plane block next in line");
+    written = cands[0].state_of(kept);
+
+    credit_hold = 1;
+    put(OP_OPAQUE, fresh_block(), 0, pick_colors(), 16'hffff);
+    reached(!plan.is_resident(block), "the three-plane block as the victim");
+    starve_write("an expanded write-back stopped for credits before its header");
+    defer_initialize = 1;
+    core_reset();
+    after_core_reset(0);
+    mem.decode(kept, st, expanded);
+    if (st.color != written.color) begin
+      fail($sformatf("block %06h lost its completed write-back in a core reset", kept));
+    end
+    reinitialize_after_reset(block, "expanded write-back beats under the old compressed header");
+
+    put(OP_RESOLVE, kept, 0, '0, '0);
+    put(OP_BLEND, block, 2, random_colors(), random_coverage());
+    put(OP_RESOLVE, block, 0, '0, '0);
+    wait_quiet(48);
   endtask
 
   // a full pool, expanded blocks, slot release and compressed refills
@@ -1620,6 +1780,10 @@ module rop_tb;
 
   task automatic test_registers();
     logic [7:0] unused [6] = '{8'h04, 8'h0f, 8'h14, 8'h20, 8'h80, 8'hff};
+    logic [31:0] alpha_states [4] = '{32'h05, 32'h04, 32'h50, 32'h40};
+    logic [7:0] alpha;
+    logic [15:0] pixels;
+    int extreme_block;
     logic [7:0] counters [4] = '{REG_QUAD_COUNT, REG_MISS_COUNT, REG_EXPAND_COUNT, REG_HOLD_COUNT};
     logic [31:0] patterns [5];
     logic [31:0] value;
@@ -1743,6 +1907,25 @@ module rop_tb;
       end
     end
 
+    // Alpha factors of 255 (destination alpha 00 inverted, or ff) give the lowest radix-4 digit
+    // its extra value of 4. Runs of blends to one quad take that alpha from BL1 and through the
+    // BL2 bypass from either lane, and the other factor is zero so that no sum saturates.
+    extreme_block = fresh_block();
+    foreach (alpha_states[i]) begin
+      alpha = (alpha_states[i][0] || alpha_states[i][4]) ? 8'h00 : 8'hff;
+      set_reg(REG_BLEND_STATE, alpha_states[i]);
+      for (int q = 0; q < 4; q++) begin
+        put(OP_OPAQUE, extreme_block, q, alpha_colors(alpha), 16'hffff);
+      end
+      for (int n = 0; n < 24; n++) begin
+        for (int p = 0; p < 4; p++) begin
+          pixels[4*p +: 4] = (range(0, 2) == 0) ? 4'h0 : 4'hf;
+        end
+        put(OP_BLEND, extreme_block, (n < 16) ? 0 : range(0, 3), alpha_colors(alpha), pixels);
+      end
+      put(OP_RESOLVE, extreme_block, 0, '0, '0);
+    end
+
     // counter reads while quads flow
     for (int n = 0; n < 300; n++) begin
       address = range(0, 31);
@@ -1811,6 +1994,62 @@ module rop_tb;
       endcase
     end
   endfunction
+
+  // holds the slice's credits until it has sent them all on one block's write
+  task automatic starve_write(string what);
+    longint writes_before;
+    int credits;
+    int waited;
+    credits = credits_held;
+    writes_before = l2_writes;
+    waited = 0;
+    while (l2_writes - writes_before < credits && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    cycles(20);
+    reached(credits > 0 && credits < 9 && l2_writes - writes_before == credits, what);
+  endtask
+
+  task automatic reinitialize_after_reset(int block, string what);
+    reached(mem.torn.exists(block) && mem.mixed_beat(block) >= 0, what);
+    cycles(100);
+    initialize_torn();
+    defer_initialize = 0;
+  endtask
+
+  // A core reset while an expansion waits for credits leaves its first beats in the L2 under
+  // the old compressed header.
+  task automatic reset_in_expansion();
+    int block;
+    longint earlier;
+    set_l2(4, 2, 20, 2);
+    core_reset();
+    after_core_reset(0);
+    configure();
+    for (int i = 0; i < POOL_SLOTS; i++) begin
+      build_slots(fresh_block(), range(0, 3), 3);
+    end
+    block = fresh_block();
+    build_slots(block, 0, 2);
+    wait_quiet(48);
+    reached(plan.pool_used == POOL_SLOTS && plan.is_resident(block),
+            "a full pool and a cached block of two planes");
+
+    credit_hold = 1;
+    earlier = plan.expansions;
+    put(OP_BLEND, block, 0, random_colors(), 16'h0004);
+    reached(plan.expansions == earlier + 1, "an expansion with the pool full");
+    starve_write("an expansion stopped for credits before its header");
+    defer_initialize = 1;
+    core_reset();
+    after_core_reset(0);
+    reinitialize_after_reset(block, "expanded beats under the old compressed header");
+
+    put(OP_OPAQUE, block, 1, pick_colors(), random_coverage());
+    put(OP_RESOLVE, block, 0, '0, '0);
+    wait_quiet(48);
+  endtask
 
   task automatic test_resets();
     int blocks [$];
@@ -2096,6 +2335,8 @@ module rop_tb;
     build_slots(block, 0, 3);
     reached(plan.expansions == earlier + 1, "an expansion at the seventeenth pooled block");
     flush();
+    reset_in_expansion();
+    flush();
   endtask
 
   // random mixes over a few hot blocks and a wider set
@@ -2201,9 +2442,9 @@ module rop_tb;
     endcase
 
     check_counters();
-    $display("SUMMARY test=%s seed=%0d quads=%0d l2_writes=%0d l2_reads=%0d units_checked=%0d blocks_checked=%0d register_accesses=%0d core_resets=%0d cycles=%0d",
+    $display("SUMMARY test=%s seed=%0d quads=%0d l2_writes=%0d l2_reads=%0d units_checked=%0d blocks_checked=%0d register_accesses=%0d core_resets=%0d torn_blocks=%0d cycles=%0d",
              test_name, seed, transfers, l2_writes, l2_reads, units_before + cands[0].units_done, blocks_checked,
-             reg_accesses, resets_done, cycle);
+             reg_accesses, resets_done, torn_count, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
