@@ -183,4 +183,4 @@ R6 and R11 that rest on them are still open.
        README gives the count against 50,000.
      - run 01 of the run records (first synthesis at four and two lanes) and
        the placed instance count, each against 50,000
-     - met: two lanes, 1.6 times the estimate
+     - two lanes; 83,629 placed instances, 1.67 times the estimate

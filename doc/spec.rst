@@ -90,6 +90,10 @@ each of four pixels takes two cycles, where four lanes would take one. Opaque
 writes and blends of up to two fragments run at one quad a cycle. The figures come from run 01 of the
 run records.
 
+The placed design of run 06 (synthesis 72,856 cells after the timing work)
+has 83,629 instances, macros and taps included, which is 1.67 times the
+estimate.
+
 Memories
 --------
 
