@@ -98,4 +98,5 @@ Known gaps
   goals of 95 are judged by sign-off.
 * Up to 63 outstanding credits are reached only when a random seed draws
   them.
-* Coverage and the gate-level runs have not been run.
+* The gate-level runs have not been run. Coverage passes with 99.4% of
+  lines and 98.4% of branches (sign-off coverage check, commit c994d01).

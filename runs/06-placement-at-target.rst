@@ -82,8 +82,7 @@ What is left
 
 * The resolve beat address in ``u_l2_port`` is a 28-bit add that ABC still
   maps as a ripple chain in the flat mapping. Mapping ``rop_l2_port`` on its
-  own as well gave +264 ps on that path in netlist-only timing, for 649 more
-  cells, and is the next change of the flow.
+  own as well was tried in run 07 and not taken.
 * Global placement reports a final weighted congestion of 1.33 in its
   routability estimate. Routing has not been tried, so whether the design
   routes at 54% is not known.

@@ -81,4 +81,15 @@ overflow and DRC counts do not exist yet.
      - not routed
      - 15,313
 
+   * - 07
+     - e474a8b, L2 port mapped on its own
+     - detailed placement
+     - -85.5 ps
+     - -37.7 ns
+     - +443.5 ps
+     - not judged
+     - not routed
+     - not routed
+     - 15,336
+
 CI runs ``make ci`` on every landing; its last run is given in the README.

@@ -56,8 +56,10 @@ Closed (flow figures from commit e474a8b, bench figures from d73b65f):
 - Full RTL of every unit at full size, `BLEND_LANES` = 2 (spec, Size and lane
   count).
 - The reference model and the self-checking testbench: all twelve runs pass in
-  sign-off's bench check (3.5 s of simulation together), and the mutant check
-  passes (26 of 30 over all modules, 19 of 20 in control logic).
+  sign-off's bench check (3.3 s of simulation together), the mutant check
+  passes (26 of 30 over all modules, 18 of 20 in control logic), and the
+  coverage check passes with 99.4% of lines and 98.4% of branches (commit
+  c994d01).
 - Two Murphi protocol models under `make model` (not in CI), both passing.
 - Constraints for `func` and `shift`, and the flow from synthesis to detailed
   placement, with CI through global placement, `signoff --early` and the
@@ -71,8 +73,8 @@ Open:
 - Placed instances are 83,629, against the estimate of 50,000, with the
   fewest lanes the requirements accept (run 01).
 - Clock tree, timing repair after the tree, routing, GDS, hand-off views
-  (`make views` does not exist yet), `make signoff`, coverage, gate-level
-  runs, power and IR: not done.
+  (`make views` does not exist yet), `make signoff`, gate-level runs, power
+  and IR: not done.
 - Scan chains are stitched, but no scan shift simulation has been written yet,
   nor the four-state check of control outputs after reset.
 
@@ -91,6 +93,6 @@ platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs rumur
 | `make check-floorplan CHECK_DB=placed.odb` | the floorplan and scan check on a database of the build |
 | `make model` | both protocol models |
 
-`.ci/run` calls `make ci`, which passed in 765 s on a clean clone of commit
-e474a8b with an empty HOME. A stage of the flow is redone when one of its
+`.ci/run` calls `make ci`, which passed in 823 s on a clean clone of commit
+c994d01 with an empty HOME and an empty environment. A stage of the flow is redone when one of its
 inputs changes; each stage writes its own database under `build/rop_slice`.
