@@ -14,10 +14,10 @@ repair it did not help::
     placed shift: WNS 443.5 ps, TNS 0.0 ps
 
 The worst path moved to the intake (``u_intake.issue_pointer`` to
-``tag_color``, -85.5 ps), which the change does not touch, so the difference most likely comes
-from the spread of placement and repair rather than from the L2 port.
-The change was not taken. The intake path and the spread of about 40 ps
-between runs of near-equal netlists are the next things to look at.
+``tag_color``, -85.5 ps), which the change does not touch, so the difference
+most likely comes from the spread of placement and repair rather than from the
+L2 port. The change was not taken. The intake path and the spread of about 40
+ps between runs of near-equal netlists are the next things to look at.
 
 .. list-table::
    :header-rows: 1
