@@ -89,10 +89,11 @@ platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs rumur
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through global placement, `signoff --early` on its database, and the floorplan check |
-| `make place THREADS=8` | synthesis to detailed placement in `build/rop_slice`, with timing reports and the layout picture |
+| `make place` | synthesis to detailed placement in `build/rop_slice` on four threads (as run 06), with timing reports and the layout picture |
 | `make check-floorplan CHECK_DB=placed.odb` | the floorplan and scan check on a database of the build |
 | `make model` | both protocol models |
 
 `.ci/run` calls `make ci`, which passed in 823 s on a clean clone of commit
-c994d01 with an empty HOME and an empty environment. A stage of the flow is redone when one of its
-inputs changes; each stage writes its own database under `build/rop_slice`.
+c994d01 with an empty HOME and an empty environment. A stage of the flow is
+redone when one of its inputs changes, and each stage writes its own
+database under `build/rop_slice`.
