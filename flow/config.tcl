@@ -84,3 +84,4 @@ set routing_adjustment 0.25
 # repair
 set slvt_share_max 0.25
 set setup_margin_ps 0
+set hold_margin_ps 10

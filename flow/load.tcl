@@ -5,8 +5,19 @@ file mkdir $reports
 # The kit's Liberty has timing groups on output pins that OpenSTA skips with a warning each.
 suppress_message STA 1212
 
-foreach file [concat [cell_liberty SS $vt_tags] $macro_libs] {
-  read_liberty $file
+# Stages from the clock tree on repair at SS and FF together. The macros have one view, read at each.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat [cell_liberty $corner $vt_tags] $macro_libs] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  foreach file [concat [cell_liberty $corners $vt_tags] $macro_libs] {
+    read_liberty $file
+  }
 }
 
 # Any warning while the constraints are read, such as a name that matches nothing, stops the run.

@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, image = sys.argv[1], sys.argv[2]
+routed = len(sys.argv) > 3 and sys.argv[3] == "--routing"
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 
 # lef and def
@@ -24,7 +25,7 @@ lefdef.produce_regions = True
 lefdef.region_layer = "REGIONS (102/0)"
 lefdef.produce_obstructions = False
 lefdef.produce_pins = True
-lefdef.produce_routing = False
+lefdef.produce_routing = routed
 lefdef.produce_special_routing = True
 lefdef.produce_via_geometry = False
 lefdef.macro_resolution_mode = 1
@@ -61,11 +62,19 @@ for layer in view.each_layer():
         layer.fill_color = 0xd0d0d0
         layer.frame_color = 0x808080
         layer.dither_pattern = 2
+    elif routed and any(f"M{index}" in source for index in range(2, 8)):
+        # signal routing, one colour a layer, drawn thin so that congestion shows as density
+        index = next(index for index in range(2, 8) if f"M{index}" in source)
+        color = [0x40a040, 0xc04040, 0x4040c0, 0xc0a020, 0xa040a0, 0x20a0a0][index - 2]
+        layer.fill_color = color
+        layer.frame_color = color
+        layer.dither_pattern = 1
+        layer.visible = "VIA" not in source and "PIN" not in source
     else:
         layer.fill_color = 0xe08040
         layer.frame_color = 0xe08040
         layer.dither_pattern = 5
-        layer.visible = "M9" in layer.name or "M9" in source
+        layer.visible = "M9" in layer.name or "M9" in source and not routed
 
 view.zoom_fit()
 view.save_image(image, 900, 470)

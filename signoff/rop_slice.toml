@@ -1,4 +1,4 @@
-include = "signoff/rop_slice.limits.toml"
+include = ["signoff/rop_slice.limits.toml", "signoff/rop_slice.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -26,3 +26,8 @@ sdc = ["constraints/shift.sdc"]
 synth = "build/rop_slice/synth.v"
 odb = "build/rop_slice/final.odb"
 gds = "build/rop_slice/final.gds"
+
+# the bump map's source points, committed so that a change of the grid shows
+[[rebuilt]]
+committed = "signoff/rop_slice.bumps.toml"
+built = "build/rop_slice/bumps.toml"

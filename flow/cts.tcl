@@ -1,0 +1,250 @@
+source flow/load.tcl
+read_db $build/placed.odb
+read_constraints $func_sdc
+set_layer_parasitics
+restrict_cells
+
+# The platform's clock wire estimate is the thin layers' resistance, and the tree runs on M5 and above.
+set_wire_rc -clock -layer M5
+
+# macros off the tree
+# The tree builder would give the macros a tree of their own, clocked well ahead of the flops. They are
+# taken off their clock nets here and hung on the register tree's leaves afterwards.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "[llength $macro_clocks] macro clock pins taken off the clock nets"
+
+# tree
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_$primary_vt \
+  -buf_list [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt] \
+  -sink_clustering_enable -repair_clock_nets
+
+# macros onto the nearest ungated leaf of their clock
+proc ungated_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match CKINV* $master]} {
+      return ""
+    }
+    set input_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    if {$input_net eq "" || $input_net eq "NULL"} {
+      return ""
+    }
+    set net $input_net
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {!$sinks} continue
+  set root [ungated_root $net]
+  if {$root eq ""} continue
+  lassign [$driver getAvgXY] found x y
+  dict lappend leaves $root [list $net $x $y]
+}
+
+# The macros get a small tree of their own at the flops' depth: a net some levels above the nearest
+# leaf drives a trunk buffer among the macros, and that drives a buffer beside each macro's clock pins.
+# Hung on a leaf instead, the long wires to the macros slow the leaf and its flops.
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] has no input"
+}
+
+proc add_clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set macro_trunk_levels 4
+set macro_pins {}
+foreach entry $macro_clocks {
+  lassign $entry iterm root
+  dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+set groups {}
+dict for {name entries} $macro_pins {
+  lassign [lindex $entries 0] iterm root
+  if {![dict exists $leaves $root]} {
+    error "no ungated leaf of $root for $name"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set trunk_source $best
+  for {set level 0} {$level < $macro_trunk_levels} {incr level} {
+    set driver [$trunk_source getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set trunk_source [input_net [$driver getInst]]
+  }
+  dict lappend groups [$trunk_source getName] [list $name $entries $x $y]
+}
+
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_vt]
+set trunk_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_$primary_vt]
+set index 0
+dict for {source members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 2]}]
+    set sum_y [expr {$sum_y + [lindex $member 3]}]
+  }
+  set count [llength $members]
+  set trunk [add_clock_buffer macro_clktrunk_$index $trunk_buffer [$block findNet $source] \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach member $members {
+    lassign $member name entries x y
+    set iterm [lindex $entries 0 0]
+    # beside the pin edge, outside the halo
+    set box [[$iterm getInst] getBBox]
+    set gap [expr {int(($macro_halo + 1.0) * $dbu) + [$macro_buffer getWidth]}]
+    set buffer_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $gap : [$box xMax] + $gap}]
+    set net [add_clock_buffer macro_clkbuf_[regsub -all {\W} $name _] $macro_buffer $trunk $buffer_x $y]
+    foreach entry $entries {
+      [lindex $entry 0] connect $net
+    }
+  }
+  puts "[llength $members] macros clocked from $source through macro_clktrunk_$index"
+  incr index
+}
+global_connect
+detailed_placement
+
+# gated branches
+# The tree builder balances the clock gates' branches against the free flops only coarsely, and the small
+# branches come out early. A chain of buffers ahead of each early gate brings its flops to the mean.
+proc gate_sinks {gate} {
+  set sinks {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        foreach next [$load getITerms] {
+          if {[$next isOutputSignal]} {
+            lappend pending [$next getNet]
+          }
+        }
+      } elseif {[string match SDFH* [[$load getMaster] getName]]} {
+        lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mid_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set pin [get_pins $pin]
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt]
+set delay_step_ps 22.0
+set inserted 0
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[get_property [get_property $pin clocks] name] eq "clk" && ![string match *u_icg* $name]
+        && ![string match *u_macro* $name]} {
+      lappend registers $name
+    }
+  }
+  set target [mid_arrival $registers]
+  puts [format "round %d: mean clock arrival at the flops %.1f ps" $round $target]
+  foreach gate $gates {
+    set sinks [gate_sinks $gate]
+    if {![llength $sinks]} continue
+    set early [expr {$target - [mid_arrival $sinks]}]
+    set count [expr {int(floor($early / $delay_step_ps))}]
+    if {$count < 1} continue
+    puts [format "%s %.1f ps early, %d buffers" [$gate getName] $early $count]
+    set clock_pin [$gate findITerm CLK]
+    set source [$clock_pin getNet]
+    lassign [$clock_pin getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set source [add_clock_buffer clkdelay_${inserted} $delay_buffer $source $x $y]
+      incr inserted
+    }
+    $clock_pin disconnect
+    $clock_pin connect $source
+  }
+}
+puts "$inserted delay buffers ahead of the clock gates"
+global_connect
+detailed_placement
+check_placement -verbose
+
+write_db $build/cts.odb

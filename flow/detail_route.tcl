@@ -1,0 +1,8 @@
+source flow/load.tcl
+read_db $build/global_route.odb
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] end] \
+  -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
+check_antennas -report_file $reports/antenna_routed.rpt
+
+write_db $build/routed.odb

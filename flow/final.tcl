@@ -1,0 +1,17 @@
+source flow/load.tcl
+read_db $build/routed.odb
+
+# fill
+# Plain fill only: decap cells placed after routing can break spacing to the wires beside them.
+set fill_cells {}
+foreach name {FILLER FILLERxp5} {
+  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supply
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $build/final.v
