@@ -184,3 +184,64 @@ R6 and R11 that rest on them are still open.
      - run 01 of the run records (first synthesis at four and two lanes) and
        the placed instance count, each against 50,000
      - two lanes; 83,629 placed instances, 1.67 times the estimate
+
+Second review
+-------------
+
+The plan was reviewed again once the specification and RTL were written, with
+four cases worked through the pipeline and the ports. Each case was then run as
+a directed test on the RTL before any change was made. Three of them were
+already handled by rules of the specification. The fourth was a real fault of
+the L2 port, fixed with a new output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - id
+     - case
+     - test
+     - outcome
+   * - S1
+     - Blends to quad X, then quad Y, then X again, in consecutive cycles.
+       The third is in MAT while the first is in BL2, so it forwards the
+       unblended colors, and in its own BL2 cycle the bypass holds the second
+       quad's results. It seemed to blend over the color from before the
+       first. Three cycles apart was thought to fail the same way.
+     - hazards run: blends two and three quads apart with blends to other
+       quads between, in place and with split slots, each transferred on
+       consecutive cycles and checked by a resolve
+     - already handled: blend results are merged by slot into the younger
+       quad's planes, as the Forwarding section of the specification states
+   * - S2
+     - An opaque write to X, a write elsewhere, two blends of 16 fragments
+       elsewhere, then a partial opaque write to X, in five consecutive
+       cycles. The last quad reads the macros before the first writes them,
+       then waits in RDT until the first has left WR+2.
+     - hazards run: that sequence with three coverages of the last write,
+       checked by a resolve
+     - already handled: a quad waiting in RDT reads the macros again after
+       each write to its quad address (Forwarding section)
+   * - S3
+     - The slice idle with every L2 credit in hand, then a core reset alone.
+       The credit count is cleared, but the L2 side had no port that showed
+       the reset, so it never knew when to return the credits and the next
+       miss waited for good.
+     - resets run: an idle slice reset and then a miss; fills outstanding into
+       a core reset of 200 cycles in which the L2 side drains, then a miss;
+       message model under ``make model``, with an L2 side that sees the
+       reset only through ``l2_active``
+     - fixed: the output ``l2_active`` follows the synchronized core reset,
+       and the L2 side returns its whole credit set only after it has drained
+       and sees ``l2_active`` high
+   * - S4
+     - A quad misses and waits in TAG, a blend of the same draw waits in the
+       intake buffer, and ``BLEND_STATE`` is written for the next draw. The
+       interface left the order free for both quads, so the blend could be
+       drawn under the next draw's state.
+     - registers run: writes of ``BLEND_STATE``, ``CLEAR_COLOR`` and
+       ``RESOLVE_BASE`` requested behind a miss with a blend, clear or
+       resolve in the intake buffer; the bench's model now takes every quad
+       transferred before ``reg_req`` rose under the old value
+     - already handled by the RTL, which applies a write only after the
+       pipeline has drained; the interface now states this order

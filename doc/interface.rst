@@ -128,6 +128,11 @@ Ports
      - 256
      - ``clk``
      - read data
+   * - ``l2_active``
+     - out
+     - 1
+     - ``clk``
+     - low while the core is in reset; driven from a flop
    * - ``reg_req``
      - in
      - 1
@@ -384,10 +389,27 @@ L2 port
 
 The slice sends requests on one channel, in program order. Each request spends
 one credit. The slice holds a credit count, which is zero after a core reset
-and rises by one in each cycle that ``l2_req_credit`` is high; the L2 side
+and rises by one in each cycle that ``l2_req_credit`` is high. The L2 side
 must never return more credits than it granted, and at most 63 may be
 outstanding. A request is sent only with a credit in hand. ``l2_req_valid`` is
 high for exactly one cycle for each request.
+
+``l2_active`` tells the L2 side of a core reset. It is low while the core is in
+reset and high otherwise. While it is low the slice sends no request and holds
+no credit. Every credit that the slice held at the fall is therefore lost, and
+one returned while it is low may be lost too. The L2 side must follow these
+rules:
+
+* when it sees ``l2_active`` low, it stops returning credits and counts every
+  credit that it granted as lost;
+* it then delivers or drops every response that is left in its pipeline;
+* it returns its whole credit set only when it has no response left and sees
+  ``l2_active`` high.
+
+The slice drops a response that arrives while ``l2_active`` is low or that
+carries the tag of no outstanding read, so responses may be delivered into the
+reset. A partner that has drained before the reset ends waits for ``l2_active``
+to rise, however long the reset is.
 
 A read asks for one beat and names in ``l2_req_tag`` the staging entry that
 will receive it. Its response carries the same tag and may return in any order
@@ -489,19 +511,18 @@ Counters wrap at 2^32. Writes to read-only or unused addresses are ignored, and
 reads of unused addresses return 0.
 
 A write to ``BLEND_STATE``, ``BLEND_CONSTANT``, ``CLEAR_COLOR`` or
-``RESOLVE_BASE`` takes effect between two quads: every quad transferred before
-the write was acknowledged and processed before it is processed under the old
-value or the new one (the order against the quad stream is free), every quad
-transferred after ``reg_ack`` rose is processed under the new value, and no
-quad (or clear or resolve) is processed partly under each. A counter read
-returns its value at some cycle between the request and the acknowledge.
+``RESOLVE_BASE`` takes effect between two quads. Every quad transferred before
+``reg_req`` rose is processed under the old value, even when it is still held
+in the slice (for example behind a miss), and every quad transferred after
+``reg_ack`` rose is processed under the new value. A quad transferred between
+the two may see either value, and no quad (or clear or resolve) is processed
+partly under each. A counter read returns its value at some cycle between the
+request and the acknowledge.
 
-In this implementation a write stops the intake: ``quad_ready`` falls in the
-cycle after the core side takes the request, the write is applied once every
-quad transferred before then has left the pipeline, and ``quad_ready`` rises
-in the cycle after the acknowledge. A quad transferred in the cycle in which
-the core side takes the request may see either value. A user must not rely on
-this stronger order, which the rule above allows but does not require.
+A write stops the intake: ``quad_ready`` falls in the cycle after the core side
+takes the request, the write is applied once every quad transferred before
+then has left the pipeline, and ``quad_ready`` rises in the cycle after the
+acknowledge.
 
 Resets
 ------
@@ -519,7 +540,7 @@ be held low for its minimum length with its clock running:
      - 16 ``clk`` cycles
      - drops every cached block (dirty data is lost) and every quad in flight;
        registers and counters return to their reset values; the L2 credit
-       count is zero; ``quad_ready`` is low
+       count is zero; ``quad_ready`` and ``l2_active`` are low
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - abandons the register handshake; ``reg_ack`` is low
@@ -541,9 +562,12 @@ register write waits for a whole clear or resolve.
 Because each reset passes a two-flop synchronizer, the outputs follow it a
 few edges late. ``quad_ready`` is low at the latest from the third rising edge
 of ``clk`` after ``rst_n`` falls, until up to four cycles after it rises. A
-quad transferred before that edge is dropped by the reset. ``reg_ack`` is low
-at the latest from the third rising edge of ``reg_clk`` after ``reg_rst_n``
-falls, and stays low until the first request after the reset.
+quad transferred before that edge is dropped by the reset. ``l2_active`` is low
+at the latest from the same edge. It rises at the edge at which the slice
+starts to count credits again, the third rising edge of ``clk`` after
+``rst_n`` rises. ``reg_ack`` is low at the latest from the third rising edge of
+``reg_clk`` after ``reg_rst_n`` falls, and stays low until the first request
+after the reset.
 
 A write-back or an expansion sends the data beats of a block before its
 header, and a quad of an expanded block writes its two beats one after the
@@ -554,10 +578,9 @@ flight is unspecified in the L2, and the client must initialize it again, with
 a valid header, before any quad, clear or resolve touches it. The beats of
 every other block keep the value of their last completed write.
 
-During a core reset and after it, the L2 side must return no credit until no
-response to the slice is left in its pipeline; responses that arrive during
-the reset, or for a tag with no read outstanding, are dropped. The L2 side then
-returns its credits.
+A core reset alone gives the L2 side nothing but the fall and rise of
+``l2_active``. The credit rules of `L2 port`_ apply to it, so a slice that was
+idle with every credit in hand gets them back after the reset.
 
 Throughput and latency
 ----------------------
@@ -594,7 +617,9 @@ Collisions on one address or resource
    * - resolve or clear and a quad of the same block
      - program order, for every quad of the block
    * - register write and quads in flight
-     - the order is free, but each quad sees one value (see `Register port`_)
+     - quads transferred before ``reg_req`` rose see the old value, quads
+       transferred after ``reg_ack`` rose the new one, quads in between either
+       (see `Register port`_)
    * - two register requests
      - impossible: the handshake is four-phase
    * - write-back of a block, then a fill of the same block
@@ -605,6 +630,9 @@ Collisions on one address or resource
      - both are taken
    * - credit and request in the same cycle
      - the credit counts; a request may spend it in the next cycle
+   * - credit returned around the fall of ``l2_active``, or while it is low
+     - the credit is lost; the L2 side returns its whole set after the reset
+       (see `L2 port`_)
    * - a resolve of a block with no quad written since its fill
      - averages the filled samples
    * - write-back, expansion or expanded-quad write, then a core reset

@@ -373,7 +373,10 @@ reaches every gated flop.
 
 Each reset pin goes through ``rop_reset_sync`` (two flops) and then acts
 synchronously; data-path flops have no reset. In test mode the reset comes
-from the pin. The minimum lengths of the interface chapter count the two
+from the pin. ``l2_active`` is the synchronized core reset, inverted and
+registered in ``rop_l2_port`` on the ungated clock. It falls at the edge that
+first clears the credit count and rises at the edge at which the count starts
+to take credits again. The minimum lengths of the interface chapter count the two
 synchronizer stages, the clock gate's enable flop and latch, and the longest
 internal handshake, with a margin: 16 ``clk`` cycles and 8 ``reg_clk`` cycles.
 

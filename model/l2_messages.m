@@ -74,6 +74,7 @@ type
 var
   -- slice
   in_reset: boolean;
+  l2_active: boolean;
   resets: reset_count_t;
   credits: credit_t;
   entries: array [entry_t] of entry_record_t;
@@ -100,6 +101,7 @@ var
   memory_samples: array [block_t] of array [part_t] of boolean;
   credits_owed: credit_t;
   draining: boolean;
+  seen_active: boolean;
 
   -- program-order contents and format of every beat
   contents: array [block_t] of array [part_t] of version_t;
@@ -324,7 +326,9 @@ begin
   end;
   credits_owed := 0;
   draining := false;
+  seen_active := true;
   in_reset := false;
+  l2_active := true;
   resets := 0;
   reset_slice();
   credits := CREDITS;
@@ -658,14 +662,16 @@ ruleset s: response_slot_t do
   end;
 end;
 
+-- the L2 side may return a credit before it sees l2_active fall, and the slice drops it
 rule "credit"
   credits_owed > 0 & !draining
 ==>
 begin
   credits_owed := credits_owed - 1;
-  assert !in_reset "credit returned during reset";
-  assert credits < CREDITS "more credits than granted";
-  credits := credits + 1;
+  if l2_active then
+    assert credits < CREDITS "more credits than granted";
+    credits := credits + 1;
+  end;
 end;
 
 -- core reset, at most RESETS times, so that a further reset cannot hide a lost credit from the liveness check
@@ -675,6 +681,7 @@ rule "core reset"
 ==>
 begin
   in_reset := true;
+  l2_active := false;
   resets := resets + 1;
   for b: block_t do
     if writeback.valid & writeback.block = b then
@@ -702,19 +709,31 @@ begin
   for s: response_slot_t do
     if responses[s].valid then responses[s].stale := true; end;
   end;
-  draining := true;
-  credits_owed := 0;
 end;
 
+-- the L2 side learns of a reset only from l2_active, some time after it changes
+rule "L2 samples l2_active"
+  seen_active != l2_active
+==>
+begin
+  seen_active := l2_active;
+  if !l2_active then
+    draining := true;
+    credits_owed := 0;
+  end;
+end;
+
+-- the minimum reset length covers the time the L2 side takes to see l2_active low
 rule "core reset ends"
-  in_reset
+  in_reset & !seen_active
 ==>
 begin
   in_reset := false;
+  l2_active := true;
 end;
 
 rule "L2 drained after reset"
-  draining & !in_reset & crossbar_count = 0 & l2_count = 0
+  draining & seen_active & crossbar_count = 0 & l2_count = 0
   & forall s: response_slot_t do !responses[s].valid end
 ==>
 begin
@@ -757,10 +776,10 @@ invariant "one read outstanding a tag"
   end;
 
 invariant "a block cut by a reset is not cached"
-  forall b: block_t do torn[b] -> draining & !cached[b] & !(fill.valid & fill.block = b) end;
+  forall b: block_t do torn[b] -> (draining | in_reset) & !cached[b] & !(fill.valid & fill.block = b) end;
 
 invariant "credits balance"
-  !draining -> credits + crossbar_count + l2_count + credits_owed = CREDITS;
+  !draining & l2_active -> credits + crossbar_count + l2_count + credits_owed = CREDITS;
 
 liveness "returns to idle"
   !in_reset & !draining & credits = CREDITS & queue_count = 0

@@ -14,6 +14,7 @@ module rop_l2_port
   input  logic                 l2_rsp_valid,
   input  logic [L2_TAG_W-1:0]  l2_rsp_tag,
   input  logic [L2_DATA_W-1:0] l2_rsp_data,
+  output logic                 l2_active,
 
   input  logic                 cmd_valid,
   output logic                 cmd_ready,
@@ -268,6 +269,11 @@ module rop_l2_port
       credit_in <= l2_req_credit;
       response_valid <= l2_rsp_valid && response_enable;
     end
+  end
+
+  // The partner stops returning credits while this is low and returns the whole set after it rises.
+  always_ff @(posedge clk) begin
+    l2_active <= !reset;
   end
 
   always_ff @(posedge response_clk) begin

@@ -26,6 +26,7 @@ module rop_slice
   input  logic                    l2_rsp_valid,
   input  logic [L2_TAG_W-1:0]     l2_rsp_tag,
   input  logic [L2_DATA_W-1:0]    l2_rsp_data,
+  output logic                    l2_active,
 
   // register port
   input  logic                    reg_req,
@@ -667,6 +668,7 @@ module rop_slice
     .l2_rsp_valid(l2_rsp_valid),
     .l2_rsp_tag(l2_rsp_tag),
     .l2_rsp_data(l2_rsp_data),
+    .l2_active(l2_active),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_op(cmd_op),

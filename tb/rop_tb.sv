@@ -24,6 +24,7 @@ module rop_tb;
   logic                    l2_rsp_valid = 1'b0;
   logic [L2_TAG_W-1:0]     l2_rsp_tag = '0;
   logic [L2_DATA_W-1:0]    l2_rsp_data = '0;
+  logic                    l2_active;
   logic                    reg_req = 1'b0;
   logic                    reg_write = 1'b0;
   logic [7:0]              reg_addr = '0;
@@ -55,6 +56,7 @@ module rop_tb;
     .l2_rsp_valid(l2_rsp_valid),
     .l2_rsp_tag(l2_rsp_tag),
     .l2_rsp_data(l2_rsp_data),
+    .l2_active(l2_active),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -171,6 +173,7 @@ module rop_tb;
   event_t history [$];
   event_t recent [$];
   longint history_quads = 0;
+  longint quads_before_req = 0;
   longint quads_before_ack = 0;
 
   function automatic void remember(event_t ev);
@@ -301,8 +304,8 @@ module rop_tb;
       end
     end
     foreach (snap[s]) begin
-      // quads transferred after reg_ack rose see the new value
-      for (int at = 0; at <= total && at <= quads_before_ack; at++) begin
+      // quads transferred before reg_req rose see the old value, those after reg_ack rose the new
+      for (int at = int'(quads_before_req); at <= total && at <= quads_before_ack; at++) begin
         c = snap[s].copy();
         quads_seen = 0;
         ok = 1;
@@ -352,6 +355,7 @@ module rop_tb;
   int     rst_high_edges = 0;
   bit     armed = 1'b0;
   bit     ready_seen = 1'b0;
+  int     reset_edges = 0;
   real    rst_rise_ns = 0.0;
   longint resets_done = 0;
 
@@ -385,8 +389,19 @@ module rop_tb;
   longint probe_accept = -1;
   longint probe_request = -1;
 
+  longint transfer_cycles [$];
+
+  // cycles from the n-th last transfer to the last one
+  function automatic longint transfer_span(int n);
+    return transfer_cycles[transfer_cycles.size() - 1] - transfer_cycles[transfer_cycles.size() - n];
+  endfunction
+
   function automatic void transfer(item_t it);
     int ideal;
+    transfer_cycles.push_back(cycle);
+    if (transfer_cycles.size() > 16) begin
+      void'(transfer_cycles.pop_front());
+    end
     transfers++;
     since_reset++;
     last_transfer = cycle;
@@ -426,6 +441,8 @@ module rop_tb;
   int        credits_held = 0;
   bit        credit_wait = 1'b1;
   bit        credit_hold = 1'b0;
+  bit        l2_was_active = 1'b0;
+  longint    drained_in_reset = 0;
   int        latency_min = 2;
   int        latency_max = 24;
   int        credit_delay_max = 6;
@@ -460,9 +477,9 @@ module rop_tb;
 
   function automatic void l2_request();
     response_t rsp;
-    if (rst_low_edges >= 4) begin
-      fail($sformatf("L2 request to %07h while rst_n has been low for %0d cycles", l2_req_addr,
-                     rst_low_edges));
+    if (rst_low_edges >= 4 || !l2_was_active) begin
+      fail($sformatf("L2 request to %07h while rst_n has been low for %0d cycles, l2_active %b",
+                     l2_req_addr, rst_low_edges, l2_active));
       return;
     end
     if (credits_held <= 0) begin
@@ -483,9 +500,7 @@ module rop_tb;
         fail($sformatf("write to %07h carries tag %0d", l2_req_addr, l2_req_tag));
       end
       mem.write(int'(l2_req_addr), l2_req_data, cands[0].write_format(l2_req_addr));
-      if (rst_low_edges == 0) begin
-        credit_due.push_back(cycle + longint'(l2_range(1, credit_delay_max)));
-      end
+      credit_due.push_back(cycle + longint'(l2_range(1, credit_delay_max)));
       model_l2(1, l2_req_addr, l2_req_data);
     end else begin
       l2_reads++;
@@ -520,6 +535,17 @@ module rop_tb;
       credits_held++;
     end
 
+    // The partner sees only l2_active. When it falls, every credit that the slice held or that
+    // is on its way is gone, and the whole set goes back once the partner has drained.
+    if (l2_was_active && l2_active !== 1'b1) begin
+      credit_due.delete();
+      credit_pending = 0;
+      credit_wait = 1;
+      credit_hold = 0;
+      credits_held = 0;
+    end
+    l2_was_active = (l2_active === 1'b1);
+
     // one response a cycle, picked at random among those due
     ready = 0;
     pick = -1;
@@ -548,32 +574,26 @@ module rop_tb;
       l2_rsp_data <= junk256();
     end
 
-    // credits: all of them once the slice is out of reset and no response is left
+    // credits
     for (int i = credit_due.size() - 1; i >= 0; i--) begin
       if (credit_due[i] <= cycle) begin
         credit_pending++;
         credit_due.delete(i);
       end
     end
-    if (credit_wait && armed && rst_high_edges >= 5 && responses.size() == 0) begin
+    if (credit_wait && responses.size() == 0 && l2_active !== 1'b1) begin
+      drained_in_reset++;
+    end
+    if (credit_wait && responses.size() == 0 && l2_was_active) begin
       credit_wait = 0;
       credit_pending = credit_total;
     end
-    if (!credit_wait && !credit_hold && credit_pending > 0 && rst_n) begin
+    if (!credit_wait && !credit_hold && credit_pending > 0 && l2_was_active) begin
       l2_req_credit <= 1'b1;
       credit_pending--;
     end else begin
       l2_req_credit <= 1'b0;
     end
-  endfunction
-
-  // core reset as the slice sees it: the cache and the quads in flight are gone
-
-  function automatic void core_reset_started();
-    credit_due.delete();
-    credit_pending = 0;
-    credit_wait = 1;
-    credit_hold = 0;
   endfunction
 
   // torn blocks after a core reset
@@ -655,7 +675,6 @@ module rop_tb;
     if (!defer_initialize) begin
       initialize_torn();
     end
-    credits_held = 0;
     since_reset = 0;
     resets_done++;
     units_before += cands[0].units_done;
@@ -685,9 +704,6 @@ module rop_tb;
     if (!rst_n) begin
       rst_low_edges++;
       rst_high_edges = 0;
-      if (rst_low_edges == 1 && armed) begin
-        core_reset_started();
-      end
     end else begin
       if (rst_high_edges == 0 && (rst_low_edges > 0 || !armed)) begin
         if (armed) begin
@@ -695,6 +711,7 @@ module rop_tb;
         end
         armed = 1;
         ready_seen = 0;
+        reset_edges = rst_low_edges;
         rst_rise_ns = $realtime;
       end
       rst_high_edges++;
@@ -714,6 +731,16 @@ module rop_tb;
     end
     if (armed && rst_low_edges >= 5 && quad_ready !== 1'b0) begin
       fail("quad_ready high during core reset");
+    end
+    if (armed && rst_low_edges >= 4 && l2_active !== 1'b0) begin
+      fail("l2_active high from the fourth edge of a core reset");
+    end
+    if (armed && !test_mode && reset_edges >= 4 && rst_high_edges >= 1 && rst_high_edges <= 3
+        && l2_active !== 1'b0) begin
+      fail($sformatf("l2_active high at edge %0d after rst_n rose", rst_high_edges));
+    end
+    if (armed && rst_high_edges >= 4 && l2_active !== 1'b1) begin
+      fail($sformatf("l2_active low at edge %0d after rst_n rose", rst_high_edges));
     end
     if (rst_high_edges > 0 && quad_ready === 1'b1) begin
       ready_seen = 1;
@@ -803,6 +830,7 @@ module rop_tb;
     reg_addr <= addr;
     reg_wdata <= wdata;
     t_req = transfers;
+    quads_before_req = history_quads;
     waited = 0;
     do begin
       @(posedge reg_clk);
@@ -1604,6 +1632,9 @@ module rop_tb;
     logic [15:0] single_pass = 16'((17'h1 << (4 * ((BLEND_LANES < 4) ? BLEND_LANES : 4))) - 1);
     int targets [12];
     int fillers [4];
+    logic [15:0] blend_pairs [4][2] = '{'{16'h000f, 16'h000f}, '{16'h0033, 16'h0033},
+                                        '{16'h000f, 16'h00ff}, '{16'h00ff, 16'h00f0}};
+    logic [15:0] late_coverage [3] = '{16'h0001, 16'h00f3, 16'h8421};
     int target;
     int q;
     int probe;
@@ -1644,6 +1675,48 @@ module rop_tb;
       end
     end
     wait_quiet(48);
+
+    // Blends to one quad two and three cycles apart, with blends to other quads between. The
+    // younger one leaves MAT before the older one's merged planes are registered.
+    block = fresh_block();
+    for (int distance = 2; distance <= 3; distance++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        target = block;
+        q = range(0, 3);
+        put(OP_OPAQUE, target, q, pick_colors(), 16'hffff);
+        wait_quiet(24);
+        send(make_quad(OP_BLEND, target, q, random_colors(), blend_pairs[variant][0]), 0, 0);
+        for (int k = 1; k < distance; k++) begin
+          put(OP_BLEND, fillers[k], range(0, 3), random_colors(), single_pass);
+        end
+        send(make_quad(OP_BLEND, target, q, random_colors(), blend_pairs[variant][1]), 0, 0);
+        wait_sent();
+        reached(transfer_span(distance + 1) == distance,
+                $sformatf("blends to one quad transferred %0d cycles apart", distance));
+        put(OP_RESOLVE, target, 0, '0, '0);
+        wait_quiet(24);
+      end
+    end
+
+    // An opaque write waits in RDT behind two blends of 16 fragments while the older write to its
+    // quad leaves the forwarding window.
+    block = fresh_block();
+    build_slots(block, 0, 4);
+    build_slots(block, 1, 4);
+    wait_quiet(48);
+    for (int variant = 0; variant < 3; variant++) begin
+      target = targets[range(0, 11)];
+      q = range(0, 3);
+      put(OP_OPAQUE, target, q, pick_colors(), 16'hffff);
+      put(OP_OPAQUE, fillers[0], range(0, 3), pick_colors(), 16'hffff);
+      put(OP_BLEND, block, 0, random_colors(), 16'hffff);
+      put(OP_BLEND, block, 1, random_colors(), 16'hffff);
+      put(OP_OPAQUE, target, q, pick_colors(), late_coverage[variant]);
+      wait_sent();
+      reached(transfer_span(5) == 4, "an opaque write transferred four cycles behind one to its quad");
+      put(OP_RESOLVE, target, 0, '0, '0);
+      wait_quiet(48);
+    end
 
     // two quads of one block each take a third slot, 1 to 3 quads apart
     for (int distance = 1; distance <= 3; distance++) begin
@@ -1794,6 +1867,7 @@ module rop_tb;
     longint t_ack;
     longint offset;
     real ack_ns;
+    int waited;
 
     // reset values, and nothing behind unused addresses
     for (int a = 0; a < 4; a++) begin
@@ -1892,6 +1966,50 @@ module rop_tb;
         put(OP_RESOLVE, blocks[i], 0, '0, '0);
       end
     end
+
+    // A write requested while one quad waits at TAG for its miss and the next waits in the intake
+    // buffer. Both were transferred before reg_req rose, so both see the old value.
+    set_l2(16, 40, 60, 3);
+    for (int trial = 0; trial < 3; trial++) begin
+      wait_quiet(48);
+      take_snapshot();
+      put(OP_OPAQUE, fresh_block(), range(0, 3), pick_colors(), 16'hffff);
+      address = range(0, 31);
+      case (trial)
+        0: put(OP_BLEND, blocks[address / 4], address % 4, random_colors(), 16'hffff);
+        1: put(OP_CLEAR, blocks[address / 4], 0, '0, '0);
+        default: put(OP_RESOLVE, blocks[address / 4], 0, '0, '0);
+      endcase
+      wait_sent();
+      waited = 0;
+      while (responses.size() == 0 && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      reached(responses.size() > 0, "a register write requested while a miss is served");
+      case (trial)
+        0: begin
+          do begin
+            value = random_blend_state();
+          end while (value == shadow[REG_BLEND_STATE]);
+          set_reg_in_flight(REG_BLEND_STATE, value);
+          put(OP_BLEND, blocks[address / 4], address % 4, random_colors(), 16'hffff);
+        end
+        1: begin
+          do begin
+            value = pick_color();
+          end while (value == shadow[REG_CLEAR_COLOR]);
+          set_reg_in_flight(REG_CLEAR_COLOR, value);
+          put(OP_CLEAR, blocks[(address / 4) ^ 1], 0, '0, '0);
+        end
+        default: begin
+          set_reg_in_flight(REG_RESOLVE_BASE, 32'(random_resolve_base()));
+        end
+      endcase
+      put(OP_RESOLVE, blocks[address / 4], 0, '0, '0);
+    end
+    set_l2(16, 2, 20, 3);
+
     wait_quiet(48);
     for (int a = 0; a < 4; a++) begin
       check_reg(8'(a), shadow[a]);
@@ -1948,10 +2066,10 @@ module rop_tb;
 
   real rise_ns = 0.0;
 
-  task automatic core_reset();
+  task automatic core_reset(int length = 16);
     @(posedge clk);
     rst_n <= 1'b0;
-    cycles(16);
+    cycles(length);
     rst_n <= 1'b1;
     rise_ns = $realtime;
   endtask
@@ -2102,6 +2220,35 @@ module rop_tb;
     warm_traffic(blocks, 40, 1);
     warm_traffic(fresh, 40, 1);
     wait_quiet(48);
+
+    // The slice idle with every credit in hand, then a core reset alone and a miss. The L2 side
+    // learns of the reset only from l2_active.
+    set_l2(16, 2, 30, 4);
+    wait_quiet(48);
+    cycles(16);
+    reached(credits_held == credit_total, "a core reset with every credit held by the idle slice");
+    core_reset();
+    after_core_reset(0);
+    earlier = l2_reads;
+    put(OP_OPAQUE, fresh_block(), range(0, 3), pick_colors(), random_coverage());
+    wait_quiet(16);
+    reached(l2_reads >= earlier + 9, "a fill after a core reset of the idle slice");
+
+    // fills outstanding into a core reset of 200 cycles, so that the L2 side drains during it
+    set_l2(16, 40, 90, 4);
+    configure();
+    warm_traffic(fresh, 30, 0);
+    cycles(60);
+    reached(responses.size() > 0, "a long core reset with L2 reads outstanding");
+    earlier = drained_in_reset;
+    core_reset(200);
+    reached(drained_in_reset > earlier, "the L2 side drained in the middle of a long core reset");
+    after_core_reset(0);
+    earlier = l2_reads;
+    put(OP_OPAQUE, fresh_block(), range(0, 3), pick_colors(), random_coverage());
+    wait_quiet(16);
+    reached(l2_reads >= earlier + 9, "a fill after a long core reset");
+    configure();
 
     // register-port reset alone, during a write, with quads flowing
     set_l2(16, 2, 30, 4);
