@@ -281,10 +281,24 @@ Clocks
 long arm and north into the short arm without going round the notch. The inner
 corner is also where the tags, the match logic and the lanes meet.
 
-The macros' clock pins are disconnected before clock tree synthesis and hung on
-the register tree afterwards. The tree builder would otherwise put them on a
+The macros' clock pins are disconnected before clock tree synthesis and joined
+to the register tree afterwards. The tree builder would otherwise put them on a
 macro tree of their own, balanced apart from the flops that talk to them, and
-the skew would be paid for in hold buffers.
+the skew would be paid for in hold buffers. Hung directly on a leaf, the long
+wires to the macros loaded one leaf to 371 fF and a 597 ps slew. Each group of
+macros therefore gets a trunk buffer among them, driven from the register tree
+five levels above the nearest leaf, and each macro a buffer of its own beside
+its clock pins. This clocks the macros about 30 ps ahead of the flops' mean at
+SS. Their inputs have 50 ps of hold at every corner and about 40 ps of setup
+slack before the tree, while their read data has over 200 ps, so the macros
+are better early than late.
+
+The tree builder balances the gated branches against the free flops only
+coarsely, and the smaller branches come out early. After the tree is built,
+each clock gate whose flops arrive early against the mean of all flops gets a
+chain of buffers ahead of its clock pin, about 16 ps each at SS, which leaves
+every gated branch within half a buffer of the mean. The flow's own clock
+report gives the arrival at every sink, macros included, at SS and at FF.
 
 The clock gates (``rop_clock_gate``) sit at unit level, each placed near its
 loads, and each enable comes from a flop one cycle ahead. A gate's clock

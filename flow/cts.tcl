@@ -75,9 +75,11 @@ foreach net [$block getNets] {
   dict lappend leaves $root [list $net $x $y]
 }
 
-# The macros get a small tree of their own at the flops' depth: a net some levels above the nearest
-# leaf drives a trunk buffer among the macros, and that drives a buffer beside each macro's clock pins.
-# Hung on a leaf instead, the long wires to the macros slow the leaf and its flops.
+# The macros get a small tree of their own: a net five levels above the nearest leaf drives a trunk
+# buffer among the macros, and that drives a buffer beside each macro's clock pins. Hung on a leaf
+# instead, the long wires to the macros slow the leaf and its flops. Five levels clock the macros about
+# 30 ps ahead of the flops, which their 50 ps input hold needs more than their input setup, and their
+# read paths gain it.
 proc input_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -105,7 +107,7 @@ proc add_clock_buffer {name master input x y} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set macro_trunk_levels 4
+set macro_trunk_levels 5
 set macro_pins {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
@@ -133,13 +135,16 @@ dict for {name entries} $macro_pins {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set trunk_source [input_net [$driver getInst]]
   }
-  dict lappend groups [$trunk_source getName] [list $name $entries $x $y]
+  # one trunk for each unit's macros, since the staging buffer lies far from the cache row
+  set unit [lindex [split $name .] 0]
+  dict lappend groups [list [$trunk_source getName] $unit] [list $name $entries $x $y]
 }
 
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_vt]
 set trunk_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_$primary_vt]
 set index 0
-dict for {source members} $groups {
+dict for {key members} $groups {
+  set source [lindex $key 0]
   set sum_x 0
   set sum_y 0
   foreach member $members {
@@ -169,7 +174,8 @@ detailed_placement
 
 # gated branches
 # The tree builder balances the clock gates' branches against the free flops only coarsely, and the small
-# branches come out early. A chain of buffers ahead of each early gate brings its flops to the mean.
+# branches come out early. A chain of buffers ahead of each early gate, about 16 ps each at SS, brings its
+# flops to within half a buffer of the mean.
 proc gate_sinks {gate} {
   set sinks {}
   set pending [list [[$gate findITerm GCLK] getNet]]
@@ -209,7 +215,7 @@ foreach inst [$block getInsts] {
   }
 }
 set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt]
-set delay_step_ps 22.0
+set delay_step_ps 16.0
 set inserted 0
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < 2} {incr round} {
@@ -228,7 +234,7 @@ for {set round 0} {$round < 2} {incr round} {
     set sinks [gate_sinks $gate]
     if {![llength $sinks]} continue
     set early [expr {$target - [mid_arrival $sinks]}]
-    set count [expr {int(floor($early / $delay_step_ps))}]
+    set count [expr {int(round($early / $delay_step_ps))}]
     if {$count < 1} continue
     puts [format "%s %.1f ps early, %d buffers" [$gate getName] $early $count]
     set clock_pin [$gate findITerm CLK]

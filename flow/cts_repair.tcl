@@ -14,8 +14,11 @@ restrict_cells
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
 
 # setup, then hold at both corners
+# Each setup move costs about five seconds here with the tree's clocks propagated, so the setup pass is
+# bounded and the rest is left to the pass after global routing.
 unset_dont_use [get_lib_cells */*_ASAP7_75t_$fast_vt]
-repair_timing -setup -setup_margin $setup_margin_ps
+set setup_iterations 200
+repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $setup_iterations
 repair_timing -hold -hold_margin $hold_margin_ps
 
 detailed_placement

@@ -18,9 +18,10 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
 unset_dont_use [get_lib_cells */*_ASAP7_75t_$fast_vt]
+set setup_iterations 300
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $setup_iterations
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
