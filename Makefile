@@ -23,7 +23,16 @@ export BUILD UTILIZATION THREADS FUNC_SDC SHIFT_SDC PLACE_MODE
 RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-flow_common := flow/config.tcl flow/load.tcl
+# A stage is redone when the content of an input changes: each source is represented by a hash file
+# whose date moves only when its content does.
+HASHES := build/hash
+hashed = $(patsubst %,$(HASHES)/%.md5,$(1))
+$(HASHES)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+FORCE:
+
+flow_common := $(call hashed,flow/config.tcl flow/load.tcl)
 
 # Runs one OpenROAD script with optional environment settings, logging under $(BUILD)/logs.
 define openroad_stage
@@ -35,7 +44,7 @@ define openroad_stage
 endef
 
 .PHONY: synth floorplan pdn scan global_place scan_stitch repair place timing image check-floorplan \
-	ci ci-place
+	ci ci-place design-figures cts cts_repair global_route route final gds views clock-report signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -47,46 +56,120 @@ repair: $(BUILD)/repair.odb
 place: $(BUILD)/placed.odb timing image
 timing: $(BUILD)/reports/placed_timing_func.txt $(BUILD)/reports/placed_timing_shift.txt
 image: $(BUILD)/reports/placed.png
+cts: $(BUILD)/cts.odb
+cts_repair: $(BUILD)/cts_repair.odb
+global_route: $(BUILD)/global_route.odb
+route: $(BUILD)/routed.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+clock-report: $(BUILD)/reports/clock_SS.txt $(BUILD)/reports/clock_FF.txt
 
-$(BUILD)/synth.v: design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl
+$(BUILD)/synth.v: $(call hashed,design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@start=$$SECONDS; \
 	yosys -q -l $(BUILD)/logs/synth.log -c flow/synth.tcl > /dev/null \
-	  || { tail -n 30 $(BUILD)/logs/synth.log; exit 1; }; \
+	  || { tail -n 30 $(BUILD)/logs/synth.log; rm -f $@; exit 1; }; \
 	echo "synth: $$((SECONDS - start)) s"
 	@grep -E "cells$$|Chip area" $(BUILD)/reports/synth_stat.txt | tail -n 2
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(FUNC_SDC) $(flow_common)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(call hashed,flow/floorplan.tcl $(FUNC_SDC)) $(flow_common)
 	$(call openroad_stage,flow/floorplan.tcl,floorplan)
 	@grep -E "^outline|^cells and macros" $(BUILD)/logs/floorplan.log
 
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(flow_common)
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(call hashed,flow/pdn.tcl) $(flow_common)
 	$(call openroad_stage,flow/pdn.tcl,pdn)
 	@grep -E "bumps," $(BUILD)/logs/pdn.log
 
-$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan_swap.tcl $(flow_common)
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb $(call hashed,flow/scan_swap.tcl) $(flow_common)
 	$(call openroad_stage,flow/scan_swap.tcl,scan_swap)
 
-$(BUILD)/global_place.odb: $(BUILD)/scan.odb flow/global_place.tcl $(FUNC_SDC) $(flow_common)
+$(BUILD)/global_place.odb: $(BUILD)/scan.odb $(call hashed,flow/global_place.tcl $(FUNC_SDC)) $(flow_common)
 	$(call openroad_stage,flow/global_place.tcl,global_place)
 	@grep -E "^(wns|tns|Design area)" $(BUILD)/logs/global_place.log
 
-$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl $(flow_common)
+$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb $(call hashed,flow/scan_stitch.tcl) $(flow_common)
 	$(call openroad_stage,flow/scan_stitch.tcl,scan_stitch)
 
-$(BUILD)/repair.odb: $(BUILD)/scan_stitch.odb flow/repair.tcl $(FUNC_SDC) $(flow_common)
+$(BUILD)/repair.odb: $(BUILD)/scan_stitch.odb $(call hashed,flow/repair.tcl $(FUNC_SDC)) $(flow_common)
 	$(call openroad_stage,flow/repair.tcl,repair)
 	@grep -E "^(wns|tns|Design area)" $(BUILD)/logs/repair.log
 
-$(BUILD)/placed.odb: $(BUILD)/repair.odb flow/detail_place.tcl $(flow_common)
+$(BUILD)/placed.odb: $(BUILD)/repair.odb $(call hashed,flow/detail_place.tcl) $(flow_common)
 	$(call openroad_stage,flow/detail_place.tcl,detail_place)
 
-$(BUILD)/reports/placed_timing_%.txt: $(BUILD)/placed.odb flow/report_timing.tcl constraints/%.sdc $(flow_common)
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(call hashed,flow/cts.tcl $(FUNC_SDC)) $(flow_common)
+	$(call openroad_stage,flow/cts.tcl,cts)
+	@grep -E "macros clocked from" $(BUILD)/logs/cts.log
+
+# From the tree on, repair sees SS and FF together.
+$(BUILD)/cts_repair.odb: $(BUILD)/cts.odb $(call hashed,flow/cts_repair.tcl $(FUNC_SDC)) $(flow_common)
+	$(call openroad_stage,flow/cts_repair.tcl,cts_repair,CORNERS="SS FF")
+	@grep -E "^(wns|tns|worst slack|Design area)" $(BUILD)/logs/cts_repair.log
+
+$(BUILD)/global_route.odb: $(BUILD)/cts_repair.odb $(call hashed,flow/global_route.tcl $(FUNC_SDC)) $(flow_common)
+	$(call openroad_stage,flow/global_route.tcl,global_route,CORNERS="SS FF")
+	@grep -E "^(wns|tns|worst slack|Design area)|Total overflow|GRT-0096" $(BUILD)/logs/global_route.log | tail -n 6
+
+$(BUILD)/routed.odb: $(BUILD)/global_route.odb $(call hashed,flow/detail_route.tcl) $(flow_common)
+	$(call openroad_stage,flow/detail_route.tcl,detail_route)
+	@grep -E "Total number of violations|DRT-0199" $(BUILD)/logs/detail_route.log | tail -n 1
+
+$(BUILD)/final.odb: $(BUILD)/routed.odb $(call hashed,flow/final.tcl) $(flow_common)
+	$(call openroad_stage,flow/final.tcl,final)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(call hashed,scripts/stream_gds.py)
+	@$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/final.def $@ 2> $(BUILD)/logs/stream_gds.log \
+	  || { tail -n 5 $(BUILD)/logs/stream_gds.log; rm -f $@; exit 1; }
+
+$(BUILD)/reports/clock_%.txt: $(BUILD)/cts_repair.odb $(call hashed,scripts/clock_report.tcl $(FUNC_SDC)) $(flow_common)
+	$(call openroad_stage,scripts/clock_report.tcl,clock_report_$*,CORNERS=$* CHECKPOINT=cts_repair.odb)
+	@cat $@ | head -n 8
+
+# hand-off views: GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/rop_slice.gds $(VIEWS)/rop_slice_SS.lib $(VIEWS)/rop_slice_TT.lib $(VIEWS)/rop_slice_FF.lib \
+	$(VIEWS)/rop_slice_shift.sdc
+
+$(VIEWS)/rop_slice.spef: $(BUILD)/final.odb $(call hashed,flow/extract.tcl) $(flow_common)
+	$(call openroad_stage,flow/extract.tcl,extract)
+
+$(VIEWS)/rop_slice_%.lib: $(VIEWS)/rop_slice.spef $(call hashed,flow/views.tcl $(FUNC_SDC)) $(flow_common)
+	$(call openroad_stage,flow/views.tcl,views_$*,CORNERS=$* MODE=func)
+
+$(VIEWS)/rop_slice_shift.sdc: $(VIEWS)/rop_slice.spef $(call hashed,flow/views.tcl $(SHIFT_SDC)) $(flow_common)
+	$(call openroad_stage,flow/views.tcl,views_shift,CORNERS=TT MODE=shift)
+
+$(VIEWS)/rop_slice.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(BUILD)/reports/routed.png: $(BUILD)/final.odb $(call hashed,scripts/layout_image.py)
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/final.def $@ --routing
+
+# The whole sign-off: the flow to GDS and the views, every check of the sign-off tool, and the project's
+# own checks. Every part runs, and any failure fails the target.
+signoff:
+	@$(MAKE) --no-print-directory gds views clock-report $(BUILD)/reports/routed.png
+	@status=0; \
+	$(SIGNOFF) run signoff/rop_slice.toml -j $(THREADS) || status=1; \
+	for target in scan-sim xcheck power-ratios sram-enables; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory design-figures CHECK_DB=final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=final.odb || status=1; \
+	echo "signoff: $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
+	exit $$status
+
+$(BUILD)/reports/placed_timing_%.txt: $(BUILD)/placed.odb $(call hashed,flow/report_timing.tcl constraints/%.sdc) $(flow_common)
 	$(call openroad_stage,flow/report_timing.tcl,report_timing_$*,MODE=$* CHECKPOINT=placed.odb)
 	@tail -n 1 $(BUILD)/logs/report_timing_$*.log
 
-$(BUILD)/reports/placed.png: $(BUILD)/placed.odb scripts/layout_image.py
+$(BUILD)/reports/placed.png: $(BUILD)/placed.odb $(call hashed,scripts/layout_image.py)
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/placed.def $@
+
+design-figures:
+	$(call openroad_stage,scripts/design_figures.tcl,design_figures,CHECKPOINT=$(CHECK_DB))
+	@grep -E "^(bounding|cells|utilization|SLVT|design figures)" $(BUILD)/logs/design_figures.log
 
 check-floorplan:
 	$(call openroad_stage,scripts/check_floorplan.tcl,check_floorplan_$(basename $(notdir $(CHECK_DB))),CHECK_DB=$(CHECK_DB))
@@ -107,3 +190,55 @@ ci:
 	exit $$status
 
 include model/model.mk
+
+# gate-level checks
+NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SYNCHRONIZERS ?= $(BUILD)/synchronizers.txt
+GATE_BUILD ?= build/gates
+GATE_THREADS ?= 3
+
+.PHONY: scan-sim xcheck
+
+scan-sim:
+	$(PYTHON_EXE) scripts/scan_shift.py $(NETLIST) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) \
+	  --synchronizers $(SYNCHRONIZERS) --build $(GATE_BUILD)/scan --threads $(GATE_THREADS)
+
+xcheck:
+	$(PYTHON_EXE) scripts/xcheck.py $(NETLIST) --build $(GATE_BUILD)/xcheck
+
+# power ratios and SRAM enables
+SPEF ?= $(wildcard $(VIEWS)/rop_slice.spef)
+POWER_BUILD ?= build/power
+POWER_THREADS ?= 3
+SRAM_RUNS ?= partial idle
+SRAM_PLUSARGS ?=
+
+.PHONY: power-ratios sram-enables
+
+power-ratios:
+	$(PYTHON_EXE) scripts/power_ratios.py --netlist $(NETLIST) --build $(POWER_BUILD)/ratios \
+	  --threads $(POWER_THREADS) $(if $(SPEF),--spef $(SPEF))
+
+# The enable check runs on RTL, because the equivalence check of sign-off holds every macro pin
+# of the netlist to the RTL's in every cycle.
+sram-enables:
+	@mkdir -p $(POWER_BUILD)/sram_enables/logs
+	@start=$$SECONDS; \
+	$(PYTHON_EXE) scripts/gate_models.py - $(POWER_BUILD)/sram_enables/cells.v --cell ICGx1_ASAP7_75t_L \
+	  > /dev/null || exit 1; \
+	$(PYTHON_EXE) scripts/build_bench.py --top rop_sram_enables --dir $(POWER_BUILD)/sram_enables/sim \
+	  --jobs $(POWER_THREADS) $(RTL_FILES) $(POWER_BUILD)/sram_enables/cells.v models/*.sv \
+	  tb/rop_model.sv tb/rop_tb.sv tb/rop_sram_enables.sv > $(POWER_BUILD)/sram_enables/logs/build.log 2>&1 \
+	  || { tail -n 20 $(POWER_BUILD)/sram_enables/logs/build.log; echo "sram-enables: FAIL, build"; exit 1; }; \
+	status=0; \
+	for run in $(SRAM_RUNS); do \
+	  log=$(POWER_BUILD)/sram_enables/logs/$$run.log; \
+	  $(POWER_BUILD)/sram_enables/sim/sim +test=$$run +period_ns=1 $(SRAM_PLUSARGS) > $$log 2>&1; \
+	  grep -E "^SRAM" $$log; \
+	  if ! grep -qx "BENCH PASS" $$log || ! grep -q "^SRAM ENABLES PASS" $$log; then \
+	    echo "sram-enables: $$run FAIL, see $$log"; status=1; \
+	  fi; \
+	done; \
+	echo "sram-enables: $$((SECONDS - start)) s, $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
+	exit $$status
