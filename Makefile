@@ -23,9 +23,9 @@ export BUILD UTILIZATION THREADS FUNC_SDC SHIFT_SDC PLACE_MODE
 RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-# A stage is redone when the content of an input changes: each source is represented by a hash file
+# A stage is redone when the content of an input changes: each source has a hash file in the build folder
 # whose date moves only when its content does.
-HASHES := build/hash
+HASHES := $(BUILD)/hash
 hashed = $(patsubst %,$(HASHES)/%.md5,$(1))
 $(HASHES)/%.md5: FORCE
 	@mkdir -p $(dir $@)
@@ -44,7 +44,7 @@ define openroad_stage
 endef
 
 .PHONY: synth floorplan pdn scan global_place scan_stitch repair place timing image check-floorplan \
-	ci ci-place design-figures cts cts_repair global_route route final gds views clock-report signoff
+	ci ci-place design-figures macro-libs cts cts_repair global_route route final gds views clock-report signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -101,13 +101,13 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(call hashed,flow/cts.tcl $(FUNC_SDC)) $(
 	$(call openroad_stage,flow/cts.tcl,cts)
 	@grep -E "macros clocked from" $(BUILD)/logs/cts.log
 
-# From the tree on, repair sees SS and FF together.
+# The repair after the tree sees SS and FF together for hold; the one after global routing sees SS.
 $(BUILD)/cts_repair.odb: $(BUILD)/cts.odb $(call hashed,flow/cts_repair.tcl $(FUNC_SDC)) $(flow_common)
 	$(call openroad_stage,flow/cts_repair.tcl,cts_repair,CORNERS="SS FF")
 	@grep -E "^(wns|tns|worst slack|Design area)" $(BUILD)/logs/cts_repair.log
 
 $(BUILD)/global_route.odb: $(BUILD)/cts_repair.odb $(call hashed,flow/global_route.tcl $(FUNC_SDC)) $(flow_common)
-	$(call openroad_stage,flow/global_route.tcl,global_route,CORNERS="SS FF")
+	$(call openroad_stage,flow/global_route.tcl,global_route,CORNERS=SS)
 	@grep -E "^(wns|tns|worst slack|Design area)|Total overflow|GRT-0096" $(BUILD)/logs/global_route.log | tail -n 6
 
 $(BUILD)/routed.odb: $(BUILD)/global_route.odb $(call hashed,flow/detail_route.tcl) $(flow_common)
@@ -146,10 +146,15 @@ $(VIEWS)/rop_slice.gds: $(BUILD)/final.gds
 $(BUILD)/reports/routed.png: $(BUILD)/final.odb $(call hashed,scripts/layout_image.py)
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/final.def $@ --routing
 
+# run-time Liberty of the macros without internal power, for sign-off
+MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256
+macro-libs: $(call hashed,scripts/macro_liberty.py)
+	$(PYTHON_EXE) scripts/macro_liberty.py build/macros $(MACROS)
+
 # The whole sign-off: the flow to GDS and the views, every check of the sign-off tool, and the project's
 # own checks. Every part runs, and any failure fails the target.
 signoff:
-	@$(MAKE) --no-print-directory gds views clock-report $(BUILD)/reports/routed.png
+	@$(MAKE) --no-print-directory gds views clock-report macro-libs $(BUILD)/reports/routed.png
 	@status=0; \
 	$(SIGNOFF) run signoff/rop_slice.toml -j $(THREADS) || status=1; \
 	for target in scan-sim xcheck power-ratios sram-enables; do \
@@ -182,7 +187,8 @@ ci-place:
 
 ci:
 	@status=0; start=$$SECONDS; \
-	$(SIGNOFF) run signoff/rop_slice.toml -j $(THREADS) --only lock,design,bench,mutants || status=1; \
+	$(MAKE) --no-print-directory macro-libs || status=1; \
+	$(SIGNOFF) run signoff/rop_slice.toml -j $(THREADS) --only lock,design,bench,mutants,coverage || status=1; \
 	$(MAKE) --no-print-directory ci-place || status=1; \
 	$(SIGNOFF) run signoff/rop_slice.toml --early $(CI_BUILD)/scan_stitch.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan BUILD=$(CI_BUILD) CHECK_DB=scan_stitch.odb || status=1; \

@@ -13,12 +13,9 @@ restrict_cells
 # Shift paths get hold repair only with the scan enable free, and their setup is short at any period.
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
 
-# setup, then hold at both corners
-# Each setup move costs about five seconds here with the tree's clocks propagated, so the setup pass is
-# bounded and the rest is left to the pass after global routing.
-unset_dont_use [get_lib_cells */*_ASAP7_75t_$fast_vt]
-set setup_iterations 200
-repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $setup_iterations
+# hold at both corners
+# Setup is left to the pass after global routing: with both corners loaded and the clocks propagated,
+# each setup move took over half a minute here.
 repair_timing -hold -hold_margin $hold_margin_ps
 
 detailed_placement

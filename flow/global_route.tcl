@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion_global_route.rpt
 
-# repair on routed parasitics, both corners
+# repair on routed parasitics at SS; the tree's pass has repaired hold at FF
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
 unset_dont_use [get_lib_cells */*_ASAP7_75t_$fast_vt]
