@@ -15,8 +15,10 @@ unset_case_analysis [get_ports {scan_en scan_in[*]}]
 
 # hold at both corners
 # Setup is left to the pass after global routing: with both corners loaded and the clocks propagated,
-# each setup move took over half a minute here.
-repair_timing -hold -hold_margin $hold_margin_ps
+# each setup move took over half a minute here. Hold repair may worsen setup, since guarding every
+# failing setup path made it take minutes a move; the hold paths are short ones, and setup is
+# repaired again after global routing.
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 
 detailed_placement
 optimize_mirroring
