@@ -228,6 +228,14 @@ among those stages, and registers a one-hot select. While a quad waits in MAT,
 the select follows its source down the pipeline. MAT muxes the mask and planes
 from the selected stage, or from the macro data when none matches.
 
+Planes 2 and 3 of a stage register are loaded only for a quad whose highest
+slot is 2 or 3, and those of the read data registers only after a read that
+enabled the pool macros. A quad below that names no slot in them, so it
+neither reads nor writes them, and a younger quad that forwards from it takes
+its mask as well. WR+1 and WR+2 are loaded only while a quad to the same quad
+address is in TAG, RDT or MAT, since only such a quad can read the macros
+before the write and forward from them later.
+
 A quad that waits in RDT (MAT busy with a blend of several lane passes)
 while an older quad to its quad address writes the macros could see that
 write leave the forwarding window before it reaches MAT. It therefore reads
@@ -366,10 +374,43 @@ Clocks, resets and test
 -----------------------
 
 ``clk`` clocks everything but the register-port side, which runs on
-``reg_clk``. Each unit's register groups are clocked through
-``rop_clock_gate``, whose enable comes from a flop one cycle ahead. The gate
-opens while its domain's reset is asserted, so that the synchronous reset
-reaches every gated flop.
+``reg_clk``. Register groups are clocked through ``rop_clock_gate``. Each
+enable is a flop, or a few gates over flops, of the cycle before the load, so
+that no enable waits for the slot rule. The gate opens while its domain's
+reset is asserted, so that the synchronous reset reaches every gated flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group
+     - clocked when
+   * - scoreboard stage payloads (address, operation, tag slot)
+     - the stage before holds a quad
+   * - BL1 mask and planes
+     - a quad leaves MAT, or BL1 keeps its quad for another lane pass
+   * - BL1 lane jobs (source colors, fragments, ranks, output slots)
+     - a blend leaves MAT
+   * - planes 2 and 3 from BL2 to WR+2
+     - as the stage, and the quad's highest slot is 2 or 3
+   * - WR+1 and WR+2
+     - a quad to the same quad address is in TAG, RDT or MAT
+   * - read data registers
+     - a capture, a reload or an engine read; planes 2 and 3 only after a
+       read that enabled the pool macros
+   * - forwarding selects
+     - RDT or MAT holds a quad
+   * - tag compare result
+     - TAG holds a quad, or the intake has one to issue
+   * - counters
+     - the counter's own event
+   * - register settings, held write, read data
+     - a write waits to be applied, a write starts, a read starts
+
+On ``clk`` the valid bits, pointers, sequencer states, credit counts, the pool
+free list and the synchronizers stay on the free clock, about 190 flops. Two
+wide inputs are also kept still while unused. The color and coverage pins are
+masked with ``quad_valid`` before the eight intake entries, and the resolve
+average selects no plane unless a resolve quad is in MRG.
 
 Each reset pin goes through ``rop_reset_sync`` (two flops) and then acts
 synchronously; data-path flops have no reset. In test mode the reset comes

@@ -11,8 +11,8 @@ module rop_blend_collect
   input  logic                           bl2_valid,
   input  logic                           mrg_valid,
   input  logic                           mrg_resolve,
-  input  logic                           wr_valid,
-  input  logic                           wr1_valid,
+  input  logic                           wr1_load,
+  input  logic                           wr2_load,
   input  logic [QUAD_ADDR_W-1:0]         bl1_addr,
   input  logic [QUAD_ADDR_W-1:0]         bl2_addr,
   input  logic [QUAD_ADDR_W-1:0]         mrg_addr,
@@ -50,12 +50,32 @@ module rop_blend_collect
   output logic [QUAD_PLANES_W-1:0]       wr2_planes
 );
 
+  // Planes 2 and 3 of a stage are clocked only for a quad whose highest slot is 2 or 3. A quad
+  // below that never reads, writes or forwards them, since no sample of it names those slots.
+  localparam int LOWER_W = QUAD_PLANES_W / 2;
+
   logic                     bl2_clk;
   logic                     mrg_clk;
   logic                     wr_clk;
   logic                     wr1_clk;
   logic                     wr2_clk;
   logic                     resolve_clk;
+  logic                     bl2_upper_clk;
+  logic                     mrg_upper_clk;
+  logic                     wr_upper_clk;
+  logic                     wr1_upper_clk;
+  logic                     wr2_upper_clk;
+  logic                     wr1_upper;
+  logic [LOWER_W-1:0]       bl2_lower_planes;
+  logic [LOWER_W-1:0]       bl2_upper_planes;
+  logic [LOWER_W-1:0]       mrg_lower_planes;
+  logic [LOWER_W-1:0]       mrg_upper_planes;
+  logic [LOWER_W-1:0]       wr_lower_planes;
+  logic [LOWER_W-1:0]       wr_upper_planes;
+  logic [LOWER_W-1:0]       wr1_lower_planes;
+  logic [LOWER_W-1:0]       wr1_upper_planes;
+  logic [LOWER_W-1:0]       wr2_lower_planes;
+  logic [LOWER_W-1:0]       wr2_upper_planes;
 
   logic [TAG_W-1:0]         bl2_slot;
   logic [POOL_W-1:0]        bl2_pool_slot;
@@ -126,12 +146,24 @@ module rop_blend_collect
     .gated_clk(bl2_clk)
   );
 
+  rop_clock_gate u_bl2_upper_gate (
+    .clk(clk),
+    .enable(bl1_valid && bl1_last && bl1_highest[1]),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(bl2_upper_clk)
+  );
+
   always_ff @(posedge bl2_clk) begin
     bl2_mask <= bl1_mask;
-    bl2_planes <= bl2_merged;
+    bl2_lower_planes <= bl2_merged[LOWER_W-1:0];
     bl2_slot <= bl1_slot;
     bl2_pool_slot <= bl1_pool_slot;
     bl2_highest <= bl1_highest;
+  end
+
+  always_ff @(posedge bl2_upper_clk) begin
+    bl2_upper_planes <= bl2_merged[QUAD_PLANES_W-1:LOWER_W];
   end
 
   // MRG
@@ -143,12 +175,24 @@ module rop_blend_collect
     .gated_clk(mrg_clk)
   );
 
+  rop_clock_gate u_mrg_upper_gate (
+    .clk(clk),
+    .enable(bl2_valid && bl2_highest[1]),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(mrg_upper_clk)
+  );
+
   always_ff @(posedge mrg_clk) begin
     mrg_mask <= bl2_mask;
-    mrg_planes <= mrg_merged;
+    mrg_lower_planes <= mrg_merged[LOWER_W-1:0];
     mrg_slot <= bl2_slot;
     mrg_pool_slot <= bl2_pool_slot;
     mrg_highest <= bl2_highest;
+  end
+
+  always_ff @(posedge mrg_upper_clk) begin
+    mrg_upper_planes <= mrg_merged[QUAD_PLANES_W-1:LOWER_W];
   end
 
   // WR
@@ -160,12 +204,24 @@ module rop_blend_collect
     .gated_clk(wr_clk)
   );
 
+  rop_clock_gate u_wr_upper_gate (
+    .clk(clk),
+    .enable(mrg_valid && mrg_highest[1]),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(wr_upper_clk)
+  );
+
   always_ff @(posedge wr_clk) begin
     wr_mask <= mrg_mask;
-    wr_planes <= wr_merged;
+    wr_lower_planes <= wr_merged[LOWER_W-1:0];
     wr_slot <= mrg_slot;
     wr_pool_slot <= mrg_pool_slot;
     wr_highest <= mrg_highest;
+  end
+
+  always_ff @(posedge wr_upper_clk) begin
+    wr_upper_planes <= wr_merged[QUAD_PLANES_W-1:LOWER_W];
   end
 
   rop_clock_gate u_resolve_gate (
@@ -180,31 +236,63 @@ module rop_blend_collect
     wr_resolve_pixels <= resolve_pixels;
   end
 
-  // kept for forwarding until the macro write is visible to a read
+  // kept for forwarding until the macro write is visible to a read, and only while a quad that
+  // may forward from them is in TAG, RDT or MAT
   rop_clock_gate u_wr1_gate (
     .clk(clk),
-    .enable(wr_valid),
+    .enable(wr1_load),
     .reset(reset),
     .scan_en(scan_en),
     .gated_clk(wr1_clk)
   );
 
+  rop_clock_gate u_wr1_upper_gate (
+    .clk(clk),
+    .enable(wr1_load && wr_highest[1]),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(wr1_upper_clk)
+  );
+
   always_ff @(posedge wr1_clk) begin
     wr1_mask <= wr_mask;
-    wr1_planes <= wr_planes;
+    wr1_lower_planes <= wr_planes[LOWER_W-1:0];
+    wr1_upper <= wr_highest[1];
+  end
+
+  always_ff @(posedge wr1_upper_clk) begin
+    wr1_upper_planes <= wr_planes[QUAD_PLANES_W-1:LOWER_W];
   end
 
   rop_clock_gate u_wr2_gate (
     .clk(clk),
-    .enable(wr1_valid),
+    .enable(wr2_load),
     .reset(reset),
     .scan_en(scan_en),
     .gated_clk(wr2_clk)
   );
 
+  rop_clock_gate u_wr2_upper_gate (
+    .clk(clk),
+    .enable(wr2_load && wr1_upper),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(wr2_upper_clk)
+  );
+
   always_ff @(posedge wr2_clk) begin
     wr2_mask <= wr1_mask;
-    wr2_planes <= wr1_planes;
+    wr2_lower_planes <= wr1_planes[LOWER_W-1:0];
   end
+
+  always_ff @(posedge wr2_upper_clk) begin
+    wr2_upper_planes <= wr1_planes[QUAD_PLANES_W-1:LOWER_W];
+  end
+
+  assign bl2_planes = {bl2_upper_planes, bl2_lower_planes};
+  assign mrg_planes = {mrg_upper_planes, mrg_lower_planes};
+  assign wr_planes = {wr_upper_planes, wr_lower_planes};
+  assign wr1_planes = {wr1_upper_planes, wr1_lower_planes};
+  assign wr2_planes = {wr2_upper_planes, wr2_lower_planes};
 
 endmodule

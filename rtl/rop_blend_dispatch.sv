@@ -10,8 +10,8 @@ module rop_blend_dispatch
   input  logic [31:0]                    blend_constant,
 
   // quad leaving MAT
-  input  logic                           stage_enable,
   input  logic                           load,
+  input  logic                           load_blend,
   input  logic [QUAD_ADDR_W-1:0]         load_addr,
   input  logic [QUAD_MASK_W-1:0]         load_mask,
   input  logic [QUAD_PLANES_W-1:0]       load_planes,
@@ -57,6 +57,7 @@ module rop_blend_dispatch
 );
 
   logic                     stage_clk;
+  logic                     job_clk;
   logic                     pass_clk;
   logic                     hold;
   logic                     result_clk;
@@ -83,17 +84,16 @@ module rop_blend_dispatch
   logic [PIXEL_W-1:0]       current [16];
 
   // BL1 register, merged with the lane results of the same quad
+  assign hold = bl1_valid && !bl1_last;
+
   rop_clock_gate u_stage_gate (
     .clk(clk),
-    .enable(stage_enable),
+    .enable(load || hold),
     .reset(reset),
     .scan_en(scan_en),
     .gated_clk(stage_clk)
   );
 
-  // BL1 takes the MAT quad whenever it holds no quad for another pass. Without a load it empties, so
-  // the load decision stays off these registers.
-  assign hold = bl1_valid && !bl1_last;
   assign next_addr = hold ? bl1_addr : load_addr;
   assign next_planes = hold ? bl1_planes : load_planes;
 
@@ -130,14 +130,28 @@ module rop_blend_dispatch
     bl1_planes <= merged_planes;
     if (!hold) begin
       bl1_mask <= load_mask;
-      color <= load_color;
-      fragments <= load_fragments;
-      ranks <= load_ranks;
-      out_slots <= load_out_slots;
       bl1_slot <= load_slot;
       bl1_pool_slot <= load_pool_slot;
       bl1_highest <= load_highest;
     end
+  end
+
+  // lane jobs, loaded for blends only
+  // Other quads leave them stale, which is safe because their fragment count of zero keeps every
+  // lane idle.
+  rop_clock_gate u_job_gate (
+    .clk(clk),
+    .enable(load && load_blend),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    color <= load_color;
+    fragments <= load_fragments;
+    ranks <= load_ranks;
+    out_slots <= load_out_slots;
   end
 
   // pass counter

@@ -14,7 +14,6 @@ module rop_cache_data
   input  logic                     hold,
 
   // read data registers, loaded at the end of RDT and while a quad waits in MAT
-  input  logic                     capture_enable,
   input  logic                     capture,
   input  logic                     capture_odd,
   input  logic                     capture_expanded,
@@ -51,6 +50,8 @@ module rop_cache_data
   input  logic [QUAD_PLANES_W-1:0] cache_wr_data
 );
 
+  localparam int LOWER_W = QUAD_PLANES_W / 2;
+
   logic                     read_enable;
   logic [TAG_W-1:0]         read_tag;
   logic [1:0]               read_index;
@@ -84,6 +85,11 @@ module rop_cache_data
   logic                     odd;
   logic                     load;
   logic                     base_clk;
+  logic                     upper_clk;
+  logic                     pool_read;
+  logic                     upper_load;
+  logic [LOWER_W-1:0]       lower_planes;
+  logic [LOWER_W-1:0]       upper_planes;
 
   // The macro output holds a quad's data while it waits in RDT. A write to the same quad in
   // that time is not seen by forwarding once the writer has passed WR+2, so the quad reads
@@ -253,28 +259,56 @@ module rop_cache_data
   assign odd = engine_read ? engine_odd : capture_odd;
   assign load = capture || engine_read || reload;
 
+  // The pool macros give data only after a read that enabled them. A quad captured without one
+  // leaves planes 2 and 3 of the read data registers as they were, because it names no slot there.
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      pool_read <= read_count >= 3'd3;
+    end
+  end
+
+  assign upper_load = engine_read || reload || (capture && (capture_expanded || pool_read));
+
   rop_clock_gate u_base_gate (
     .clk(clk),
-    .enable(capture_enable || engine_read),
+    .enable(load),
     .reset(reset),
     .scan_en(scan_en),
     .gated_clk(base_clk)
   );
 
+  rop_clock_gate u_upper_gate (
+    .clk(clk),
+    .enable(upper_load),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(upper_clk)
+  );
+
   always_ff @(posedge base_clk) begin
-    if (load) begin
-      if (reload) begin
-        base_mask <= reload_mask;
-        base_planes <= reload_planes;
-      end else if (capture && capture_expanded) begin
-        base_mask <= 32'he4e4_e4e4;
-        base_planes <= expanded_data;
-      end else begin
-        base_mask <= odd ? mask_word[63:32] : mask_word[31:0];
-        base_planes <= read_data;
-      end
+    if (reload) begin
+      base_mask <= reload_mask;
+      lower_planes <= reload_planes[LOWER_W-1:0];
+    end else if (capture && capture_expanded) begin
+      base_mask <= 32'he4e4_e4e4;
+      lower_planes <= expanded_data[LOWER_W-1:0];
+    end else begin
+      base_mask <= odd ? mask_word[63:32] : mask_word[31:0];
+      lower_planes <= read_data[LOWER_W-1:0];
     end
   end
+
+  always_ff @(posedge upper_clk) begin
+    if (reload) begin
+      upper_planes <= reload_planes[QUAD_PLANES_W-1:LOWER_W];
+    end else if (capture && capture_expanded) begin
+      upper_planes <= expanded_data[QUAD_PLANES_W-1:LOWER_W];
+    end else begin
+      upper_planes <= read_data[QUAD_PLANES_W-1:LOWER_W];
+    end
+  end
+
+  assign base_planes = {upper_planes, lower_planes};
 
   assign cache_rd_mask = base_mask;
   assign cache_rd_data = base_planes;

@@ -20,6 +20,7 @@ module rop_frag_match
   input  logic [31:0]              clear_color,
 
   // forwarding, next select one-hot over BL1, BL2, MRG, WR, WR+1, WR+2, else the read data
+  input  logic                     select_enable,
   input  logic [5:0]               select_next,
   input  logic [QUAD_MASK_W-1:0]   base_mask,
   input  logic [QUAD_PLANES_W-1:0] base_planes,
@@ -70,6 +71,7 @@ module rop_frag_match
 
   logic                    rdt_clk;
   logic                    mat_clk;
+  logic                    select_clk;
   logic [QUAD_COLOR_W-1:0] rdt_color;
   logic [15:0]             rdt_coverage;
   logic [15:0]             coverage;
@@ -140,6 +142,15 @@ module rop_frag_match
   // would otherwise merge identical flops back into one.
   assign next_pick = {select_next, ~|select_next};
 
+  // a quad can be in MAT next cycle only if RDT or MAT holds one now
+  rop_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(select_enable),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(select_clk)
+  );
+
   assign source_mask = '{base_mask, bl1_mask, bl2_mask, mrg_mask, wr_mask, wr1_mask, wr2_mask};
   assign source_planes = '{base_planes, bl1_planes, bl2_planes, mrg_planes, wr_planes, wr1_planes, wr2_planes};
 
@@ -147,7 +158,7 @@ module rop_frag_match
     logic [SOURCES-1:0] mask_pick;
     logic [7:0]         mask;
 
-    (* keep *) always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge select_clk) begin
       if (reset) begin
         mask_pick <= 7'd1;
       end else begin
@@ -170,7 +181,7 @@ module rop_frag_match
       logic [SOURCES-1:0] plane_pick;
       logic [PIXEL_W-1:0] word;
 
-      (* keep *) always_ff @(posedge clk) begin
+      (* keep *) always_ff @(posedge select_clk) begin
         if (reset) begin
           plane_pick <= 7'd1;
         end else begin

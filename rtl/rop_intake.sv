@@ -63,6 +63,8 @@ module rop_intake
   logic                    tag_clk;
   logic [INDEX_W:0]        last_write_pointer;
   logic                    last_write;
+  logic [QUAD_COLOR_W-1:0] valid_color;
+  logic [15:0]             valid_coverage;
 
   assign transfer = quad_valid && quad_ready;
   assign block_op = quad_op == OP_RESOLVE || quad_op == OP_CLEAR;
@@ -117,6 +119,11 @@ module rop_intake
     end
   end
 
+  // The source may drive anything while quad_valid is low. Those values are kept off the eight
+  // entries' data pins, which would otherwise toggle with them every cycle.
+  assign valid_color = quad_color & {QUAD_COLOR_W{quad_valid}};
+  assign valid_coverage = quad_coverage & {16{quad_valid}};
+
   // buffer entries, kept until the quad leaves MAT
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic                    entry_clk;
@@ -137,8 +144,8 @@ module rop_intake
     always_ff @(posedge entry_clk) begin
       op <= write_op;
       addr <= write_addr;
-      color <= quad_color;
-      coverage <= quad_coverage;
+      color <= valid_color;
+      coverage <= valid_coverage;
       first <= write_first;
     end
 

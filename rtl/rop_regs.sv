@@ -3,6 +3,7 @@ module rop_regs
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        core_req,
   input  logic        core_write,
   input  logic [7:0]  core_addr,
@@ -33,6 +34,11 @@ module rop_regs
   logic [31:0] expand_count;
   logic [31:0] hold_count;
   logic [31:0] read_value;
+  logic        hold_clk;
+  logic        setting_clk;
+  logic        read_clk;
+  logic [3:0]  events;
+  logic [31:0] counts [4];
 
   // handshake
   // An access starts only on a request that was seen low since the last one, so that a
@@ -75,15 +81,29 @@ module rop_regs
   end
 
   // write held until applied
-  always_ff @(posedge clk) begin
-    if (start && core_write) begin
-      write_addr <= core_addr;
-      write_data <= core_wdata;
-    end
+  rop_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(start && core_write),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    write_addr <= core_addr;
+    write_data <= core_wdata;
   end
 
   // register writes
-  always_ff @(posedge clk) begin
+  rop_clock_gate u_setting_gate (
+    .clk(clk),
+    .enable(apply_req),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
     if (reset) begin
       blend_src_factor <= FACTOR_ONE;
       blend_dst_factor <= FACTOR_ZERO;
@@ -104,20 +124,36 @@ module rop_regs
     end
   end
 
-  // counters
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      quad_count <= '0;
-      miss_count <= '0;
-      expand_count <= '0;
-      hold_count <= '0;
-    end else begin
-      quad_count <= quad_count + 32'(quad_event);
-      miss_count <= miss_count + 32'(miss_event);
-      expand_count <= expand_count + 32'(expand_event);
-      hold_count <= hold_count + 32'(hold_event);
+  // counters, each clocked by its own event
+  assign events = {hold_event, expand_event, miss_event, quad_event};
+
+  for (genvar counter = 0; counter < 4; counter++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] value;
+
+    rop_clock_gate u_gate (
+      .clk(clk),
+      .enable(events[counter]),
+      .reset(reset),
+      .scan_en(scan_en),
+      .gated_clk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (reset) begin
+        value <= '0;
+      end else begin
+        value <= value + 32'd1;
+      end
     end
+
+    assign counts[counter] = value;
   end
+
+  assign quad_count = counts[0];
+  assign miss_count = counts[1];
+  assign expand_count = counts[2];
+  assign hold_count = counts[3];
 
   // reads
   always_comb begin
@@ -134,10 +170,16 @@ module rop_regs
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (start && !core_write) begin
-      core_rdata <= read_value;
-    end
+  rop_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(start && !core_write),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    core_rdata <= read_value;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module rop_resolve
   import rop_pkg::*;
 (
+  input  logic                     enable,
   input  logic [QUAD_MASK_W-1:0]   mask,
   input  logic [QUAD_PLANES_W-1:0] planes,
   output logic [QUAD_COLOR_W-1:0]  pixels
@@ -15,11 +16,12 @@ module rop_resolve
     end
 
     // samples through the mask
+    // Without enable no plane is selected, so the adders stay still while other quads pass MRG.
     for (genvar sample = 0; sample < 4; sample++) begin : g_sample
       always_comb begin
         samples[sample] = '0;
         for (int plane = 0; plane < 4; plane++) begin
-          samples[sample] |= fragments[plane] & {PIXEL_W{mask[8*pixel + 2*sample +: 2] == 2'(plane)}};
+          samples[sample] |= fragments[plane] & {PIXEL_W{enable && mask[8*pixel + 2*sample +: 2] == 2'(plane)}};
         end
       end
     end

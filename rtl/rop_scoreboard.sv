@@ -3,6 +3,7 @@ module rop_scoreboard
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
 
   // TAG stage register of the intake
   input  logic                    tag_valid,
@@ -89,6 +90,8 @@ module rop_scoreboard
   output logic                    wr_valid,
   output logic [QUAD_ADDR_W-1:0]  wr_addr,
   output logic                    wr1_valid,
+  output logic                    wr1_load,
+  output logic                    wr2_load,
 
   // fill and write-back port
   output logic                    cmd_valid,
@@ -182,6 +185,15 @@ module rop_scoreboard
   logic                    issue;
   logic [1:0]              issue_op;
 
+  logic                    rdt_clk;
+  logic                    mat_clk;
+  logic                    bl1_clk;
+  logic                    bl2_clk;
+  logic                    mrg_clk;
+  logic                    wr_clk;
+  logic                    wr1_clk;
+  logic                    command_clk;
+
   // holds in TAG, from registered state
   assign expanded_busy = (rdt_valid && rdt_expanded)
                          || (mat_valid && mat_expanded)
@@ -223,12 +235,6 @@ module rop_scoreboard
     end else begin
       cancel <= expand_seen;
       retire <= commit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (mat_go) begin
-      last_slot <= mat_slot;
     end
   end
 
@@ -276,6 +282,14 @@ module rop_scoreboard
   assign forward_select_next[4] = visible[4] && visible[3:0] == '0;
   assign forward_select_next[5] = visible[5] && visible[4:0] == '0;
 
+  // WR+1 and WR+2 data are needed only by a younger quad to the same quad address that read the
+  // macros before the write. Such a quad is in TAG, RDT or MAT in the cycle before each load.
+  assign wr1_load = wr_valid && ((tag_valid && tag_addr == wr_addr)
+                                 || (rdt_valid && rdt_addr == wr_addr)
+                                 || (mat_valid && mat_addr == wr_addr));
+  assign wr2_load = wr1_valid && ((rdt_valid && rdt_addr == wr1_addr)
+                                  || (mat_valid && mat_addr == wr1_addr));
+
   // a read of the select's last cycle in WR+2 is kept in the read data registers
   assign reload = mat_valid && !mat_go && forward_select[5];
 
@@ -308,8 +322,16 @@ module rop_scoreboard
     end
   end
 
-  // stage payloads
-  always_ff @(posedge clk) begin
+  // stage payloads, each clocked while the stage before it holds a quad
+  rop_clock_gate u_rdt_gate (
+    .clk(clk),
+    .enable(tag_valid),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(rdt_clk)
+  );
+
+  always_ff @(posedge rdt_clk) begin
     if (tag_advance) begin
       rdt_op <= tag_op;
       rdt_addr <= tag_addr;
@@ -317,35 +339,94 @@ module rop_scoreboard
       rdt_expanded <= tag_expanded;
       rdt_read <= macro_read;
     end
+  end
+
+  rop_clock_gate u_mat_gate (
+    .clk(clk),
+    .enable(rdt_valid),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(mat_clk)
+  );
+
+  always_ff @(posedge mat_clk) begin
     if (rdt_go) begin
       mat_op <= rdt_op;
       mat_addr <= rdt_addr;
       mat_slot <= rdt_slot;
       mat_expanded <= rdt_expanded;
     end
+  end
+
+  rop_clock_gate u_bl1_gate (
+    .clk(clk),
+    .enable(mat_valid),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(bl1_clk)
+  );
+
+  always_ff @(posedge bl1_clk) begin
     if (bl1_load) begin
       bl1_op <= mat_op;
       bl1_addr <= mat_addr;
       bl1_expanded <= mat_expanded;
+      last_slot <= mat_slot;
     end
-    if (bl1_valid && bl1_last) begin
-      bl2_op <= bl1_op;
-      bl2_addr <= bl1_addr;
-      bl2_expanded <= bl1_expanded;
-    end
-    if (bl2_valid) begin
-      mrg_op <= bl2_op;
-      mrg_addr <= bl2_addr;
-      mrg_expanded <= bl2_expanded;
-    end
-    if (mrg_valid) begin
-      wr_op <= mrg_op;
-      wr_addr <= mrg_addr;
-      wr_expanded <= mrg_expanded;
-    end
-    if (wr_valid) begin
-      wr1_addr <= wr_addr;
-    end
+  end
+
+  rop_clock_gate u_bl2_gate (
+    .clk(clk),
+    .enable(bl1_valid && bl1_last),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(bl2_clk)
+  );
+
+  always_ff @(posedge bl2_clk) begin
+    bl2_op <= bl1_op;
+    bl2_addr <= bl1_addr;
+    bl2_expanded <= bl1_expanded;
+  end
+
+  rop_clock_gate u_mrg_gate (
+    .clk(clk),
+    .enable(bl2_valid),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(mrg_clk)
+  );
+
+  always_ff @(posedge mrg_clk) begin
+    mrg_op <= bl2_op;
+    mrg_addr <= bl2_addr;
+    mrg_expanded <= bl2_expanded;
+  end
+
+  rop_clock_gate u_wr_gate (
+    .clk(clk),
+    .enable(mrg_valid),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(wr_clk)
+  );
+
+  always_ff @(posedge wr_clk) begin
+    wr_op <= mrg_op;
+    wr_addr <= mrg_addr;
+    wr_expanded <= mrg_expanded;
+  end
+
+  rop_clock_gate u_wr1_gate (
+    .clk(clk),
+    .enable(wr_valid),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(wr1_clk)
+  );
+
+  always_ff @(posedge wr1_clk) begin
+    wr1_addr <= wr_addr;
   end
 
   assign mrg_resolve = mrg_op == OP_RESOLVE;
@@ -489,7 +570,16 @@ module rop_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  // commands are issued only outside RUN
+  rop_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(state != RUN),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (issue) begin
       cmd_op <= issue_op;
       cmd_block <= (issue_op == CMD_FILL || issue_op == CMD_READ) ? tag_addr[QUAD_ADDR_W-1:2] : state_block;

@@ -126,6 +126,8 @@ module rop_slice
   logic                     wr_valid;
   logic [QUAD_ADDR_W-1:0]   wr_addr;
   logic                     wr1_valid;
+  logic                     wr1_load;
+  logic                     wr2_load;
 
   // read data and forwarding
   logic [QUAD_MASK_W-1:0]   base_mask;
@@ -297,6 +299,7 @@ module rop_slice
     .reset(core_reset),
     .scan_en(scan_en),
     .lookup_valid(tag_valid),
+    .compare_enable(tag_valid || !intake_idle),
     .next_block(next_tag_block),
     .hit(hit),
     .hit_slot(hit_slot),
@@ -336,6 +339,7 @@ module rop_slice
   rop_scoreboard u_scoreboard (
     .clk(clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .tag_valid(tag_valid),
     .tag_op(tag_op),
     .tag_addr(tag_addr),
@@ -412,6 +416,8 @@ module rop_slice
     .wr_valid(wr_valid),
     .wr_addr(wr_addr),
     .wr1_valid(wr1_valid),
+    .wr1_load(wr1_load),
+    .wr2_load(wr2_load),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_op(cmd_op),
@@ -449,7 +455,6 @@ module rop_slice
     .read_planes(hit_planes),
     .read_pool_slot(hit_pool_slot),
     .hold(macro_hold),
-    .capture_enable(capture_enable),
     .capture(capture),
     .capture_odd(capture_odd),
     .capture_expanded(capture_expanded),
@@ -496,6 +501,7 @@ module rop_slice
     .expanded(mat_expanded),
     .quad(mat_addr[1:0]),
     .clear_color(clear_color),
+    .select_enable(capture_enable),
     .select_next(forward_select_next),
     .base_mask(base_mask),
     .base_planes(base_planes),
@@ -543,8 +549,8 @@ module rop_slice
     .source_code(blend_src_factor),
     .destination_code(blend_dst_factor),
     .blend_constant(blend_constant),
-    .stage_enable(mat_valid || bl1_valid),
     .load(bl1_load),
+    .load_blend(mat_op == OP_BLEND),
     .load_addr(mat_addr),
     .load_mask(match_mask),
     .load_planes(match_planes),
@@ -617,8 +623,8 @@ module rop_slice
     .bl2_valid(bl2_valid),
     .mrg_valid(mrg_valid),
     .mrg_resolve(mrg_resolve),
-    .wr_valid(wr_valid),
-    .wr1_valid(wr1_valid),
+    .wr1_load(wr1_load),
+    .wr2_load(wr2_load),
     .bl1_addr(bl1_addr),
     .bl2_addr(bl2_addr),
     .mrg_addr(mrg_addr),
@@ -650,6 +656,7 @@ module rop_slice
   );
 
   rop_resolve u_resolve (
+    .enable(mrg_valid && mrg_resolve),
     .mask(mrg_mask),
     .planes(mrg_planes),
     .pixels(resolve_pixels)
@@ -741,6 +748,7 @@ module rop_slice
   rop_regs u_regs (
     .clk(clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .core_req(core_req),
     .core_write(core_write),
     .core_addr(core_addr),

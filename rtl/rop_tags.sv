@@ -7,6 +7,7 @@ module rop_tags
 
   // compare in TAG
   input  logic                    lookup_valid,
+  input  logic                    compare_enable,
   input  logic [BLOCK_ADDR_W-1:0] next_block,
   output logic                    hit,
   output logic [TAG_W-1:0]        hit_slot,
@@ -65,6 +66,7 @@ module rop_tags
   logic [2:0]              planes [TAGS];
   logic [4:0]              hit_age;
   logic                    age_clk;
+  logic                    compare_clk;
 
   // planes in use are one more than the highest slot of any quad
   for (genvar tag = 0; tag < TAGS; tag++) begin : g_planes
@@ -82,7 +84,15 @@ module rop_tags
     assign oldest[tag] = age[tag] == 5'(TAGS - 1);
   end
 
-  always_ff @(posedge clk) begin
+  rop_clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(compare_enable),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     if (reset) begin
       match <= '0;
     end else begin
