@@ -22,7 +22,8 @@ set setup_iterations 300
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $setup_iterations
-repair_timing -hold -hold_margin $hold_margin_ps
+# as after the tree, hold moves may touch failing setup paths
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
