@@ -208,9 +208,9 @@ the L2 port, fixed with a new output.
        unblended colors, and in its own BL2 cycle the bypass holds the second
        quad's results. It seemed to blend over the color from before the
        first. Three cycles apart was thought to fail the same way.
-     - hazards run: blends two and three quads apart with blends to other
-       quads between, in place and with split slots, each transferred on
-       consecutive cycles and checked by a resolve
+     - hazards run: blends one, two and three quads apart with blends to
+       other quads between, in place and with split slots, each transferred
+       on consecutive cycles and checked by a resolve
      - already handled: blend results are merged by slot into the younger
        quad's planes, as the Forwarding section of the specification states
    * - S2

@@ -72,12 +72,19 @@ intake.
 
 The L2 side must:
 
-* return no credit after a core reset until no response to the slice is left
-  in its pipeline, and never more credits than it granted
+* stop returning credits once it sees ``l2_active`` low, and count every
+  credit that it granted as lost
+* return its whole credit set only when no response to the slice is left in
+  its pipeline and it sees ``l2_active`` high, and never more credits than it
+  granted
 * complete requests to one beat address in the order it receives them
 * send each response with the tag of its read, in any order
 
-The credit rules and the request formats are given in the interface chapter,
+``l2_active`` is the only sign of a core reset that the L2 side gets. It stays
+low for at least the minimum core reset length, and the L2 side must see every
+such low phase, because a reset that it misses leaves the slice with no
+credits. A response that reaches the slice while ``l2_active`` is low is
+dropped, and a credit may be lost. The credit rules and the request formats are given in the interface chapter,
 section L2 port, and the behaviour at reset in section Resets.
 
 The register master must follow the four-phase handshake of the interface

@@ -27,6 +27,13 @@ through a crossbar and a pipeline of two places, completes requests to one
 beat in the order received and returns credits. A core reset can strike at
 any point, at most twice.
 
+The L2 side learns of a core reset only from ``l2_active``, which it samples
+in a rule of its own, so any number of steps can pass between a change of the
+output and the L2 side's view of it. A credit that it returns in that time is
+dropped by the slice. Once it has seen ``l2_active`` low it stops returning
+credits, delivers or drops what is left in its pipeline, and returns the whole
+credit set when it is empty and has seen ``l2_active`` high again.
+
 .. list-table::
    :header-rows: 1
 
@@ -57,8 +64,9 @@ The model checks the following, and any failure is an error:
 * a staging entry has exactly one owner (fill, quad or write-back), and its
   state matches that owner;
 * no two reads outstanding share a tag;
-* credits held, in flight and owed add up to the credits granted, and no
-  credit is returned during a reset;
+* while ``l2_active`` is high and the L2 side is not draining, credits held,
+  in flight and owed add up to the credits granted, and a credit returned
+  while ``l2_active`` is low is dropped;
 * a response for a tag with no read outstanding is an error unless it was
   issued before a reset;
 * every read returns the data and the format (planes or samples) of the last
@@ -162,6 +170,10 @@ prove:
 * The victim of a miss is not chosen by LRU age. It is any cached block in
   the message model and block 0 in the pipeline model, and every victim that
   is not expanded is written back, dirty or not.
+* A core reset ends only after the L2 side has seen ``l2_active`` low,
+  because the minimum reset length covers the time that the L2 side takes to
+  sample it. A partner that misses a whole reset would keep counting credits
+  that the slice no longer holds.
 * In the message model a core reset marks every block with a write queued,
   under way or in flight. Those blocks are initialised again by the client
   once the L2 has drained, before any quad touches them.
@@ -195,6 +207,10 @@ four planes fails the same way. The interface chapter now states that such a
 block is unspecified after a core reset and must be initialised again, and
 the model applies that rule.
 
+Case S3 of the second review (design review chapter), a core reset of an idle
+slice that holds every credit, was not found by the message model, because
+its L2 side then saw the reset directly. It now sees only ``l2_active``.
+
 The pipeline model found no fault in the specification. A change that takes
 WR+2 out of the forwarding select is caught in 3,162 states (the forwarded
 mask differs from the reference when an opaque write to a quad is
@@ -203,7 +219,8 @@ transferred seven cycles after a blend to it).
 Results
 -------
 
-Both models were run by ``make model`` with two threads each.
+Both models were run by ``make model`` with two threads each, on the models
+of commit 53b8232, in which the message model follows ``l2_active``.
 
 .. list-table::
    :header-rows: 1
@@ -215,14 +232,15 @@ Both models were run by ``make model`` with two threads each.
      - time
    * - ``l2_messages``
      - pass
-     - 2,484,968
-     - 8,209,138
-     - 92 s
+     - 2,621,236
+     - 8,696,402
+     - 95 s
    * - ``pipeline``
      - pass
      - 1,285,945
      - 2,259,601
-     - 74 s
+     - 68 s
 
-The time is that reported by the verifier, liveness included. With the
-rumur and C compilation of both models the target took 185 s.
+The time is that reported by the verifier, liveness included. It varies by
+some seconds with the load of the machine (100 s and 72 s in an earlier run of
+the same models).

@@ -6,9 +6,10 @@ checks it against the reference model ``rop_model``, which holds every block
 as per-sample colors and applies the slot rule of the interface chapter. An L2
 model on the bench's side returns credits and answers reads in any order with
 random latency, and checks the format and data of every L2 write against the
-model. Register writes whose order against the quad stream is free are kept
-as every order the rule allows, until the L2 traffic shows which one was
-taken. A watchdog ends a run after 2 ms of simulated time.
+model. It learns of a core reset only from ``l2_active``, as a partner must.
+Register writes whose order against the quad stream is free are kept as every
+order the rule allows, until the L2 traffic shows which one was taken. A
+watchdog ends a run after 2 ms of simulated time.
 
 Runs
 ----
@@ -31,72 +32,247 @@ Runs
    * - ``idle``
      - the clock running with no quads; no counter may move
    * - ``misses``
-     - more blocks than tags, write-backs in both formats, a core reset
-       cutting the write-back of a three-plane block
+     - more blocks than tags, write-backs in both formats, the fill probe, a
+       core reset cutting the write-back of a three-plane block
    * - ``expand``
      - the pool filled, expansion, quads to expanded blocks, slot return
        and refills
    * - ``hazards``
      - every pair of operations on one quad address at distances 1 to 7,
        block-state pairs, clears and resolves next to each quad of their
-       block
+       block, and the directed tests S1 and S2 below
    * - ``resolve``
      - resolves of blocks in every format
    * - ``registers``
      - every register, writes during multi-pass blends, resolves and
-       clears, all 64 blend-factor pairs
+       clears, all 64 blend-factor pairs, and the directed test S4
    * - ``resets``
      - each reset alone in mid-traffic, both together, at the minimum
        lengths, from random starts, in each cycle of a register transfer,
        an access in the first cycle after each reset, test mode, a core
-       reset cutting an expansion
+       reset cutting an expansion, and the directed test S3
    * - ``random`` (seeds 1 and 2)
      - random mixes of every operation over hot and wide block sets, random
        credits and latency
 
-The twelve runs take 3.3 s of simulation together in sign-off's bench check.
-The latency from acceptance to write is asserted inside ``rop_scoreboard``
-(6 + c, at most 10 for every quad with c of four or less that nothing held),
-because no port shows the SRAM write. That assertion runs on RTL only.
+The twelve runs take 2.3 s of simulation together in sign-off's bench
+check (figure ``rtl_simulation_s``). The latency from acceptance to write is
+asserted inside ``rop_scoreboard`` (6 + c, at most 10 for every quad with c of
+four or less that nothing held), because no port shows the SRAM write. That
+assertion runs on RTL only.
+
+Directed tests
+--------------
+
+The four cases of the second review (design review chapter, section Second
+review) each have a directed test. Every result is checked through the L2
+writes, most of them by a resolve of the block right after the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - case
+     - run
+     - what the test does
+   * - S1
+     - ``hazards``
+     - Blends to one quad one, two and three cycles apart, with one-pass
+       blends to other quads between, in four coverage pairs (equal, in
+       place, the younger covering more pixels, the younger covering fewer).
+       The transfer distance is checked, then the block is resolved.
+   * - S2
+     - ``hazards``
+     - An opaque write to a quad, a write elsewhere, two blends of 16
+       fragments to another block, then an opaque write to the first quad,
+       transferred on five consecutive cycles, with three coverages of the
+       last write. The last quad waits in RDT while the first leaves WR+2.
+   * - S3
+     - ``resets``
+     - A core reset of an idle slice that holds every credit, then a miss;
+       fills outstanding into a core reset of 200 cycles, in which the L2
+       model drains, then a miss. ``l2_active`` is checked against the edges
+       that the interface chapter gives.
+   * - S4
+     - ``registers``
+     - Writes of ``BLEND_STATE``, ``CLEAR_COLOR`` and ``RESOLVE_BASE``
+       requested while a quad waits at TAG for its miss and a blend, clear
+       or resolve waits in the intake buffer. The model takes every quad
+       transferred before ``reg_req`` rose under the old value.
+
+The fill probe in the ``misses`` run resolves two clean blocks after a miss,
+one of one plane and one of two, and requires the first resolve write of the
+one-plane block to follow its last fill response sooner. A fill reads one
+staging entry for each plane in use of each quad, so the difference is four
+cycles (35 and 39 cycles on the RTL). The interface gives no fill time, so
+this check rests on the fill engine's schedule and must be revised with it.
+
+Tests seen failing
+------------------
+
+Each directed test of S1 and S2 was run once against a design broken at the
+rule that it covers, in a scratch copy of the repository. The sections of the
+``hazards`` run before the directed tests were skipped in that copy, so each
+failure below comes from the directed test itself. In the whole bench the
+same breaks also fail in other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - break
+     - test
+     - first failure
+     - other runs that fail
+   * - BL1 register takes no lane results (``rop_blend_dispatch``,
+       ``merge_hit`` tied low)
+     - S1
+     - ``check failed at 1748.500 ns: resolve write to ce738cd is
+       ...7763ad8a, expected ...7156a875``
+     - every run but ``partial`` and ``idle``
+   * - BL2 and MRG registers take no lane results (``rop_blend_collect``,
+       ``bl2_hit`` and ``mrg_hit`` tied low)
+     - S1
+     - ``check failed at 1674.500 ns: resolve write to ce738cc is
+       ...6f7dfc9c..., expected ...658cfb8d...``
+     - every run but ``partial`` and ``idle``
+   * - MRG register alone takes no lane results (``mrg_hit`` tied low)
+     - S1
+     - ``check failed at 1670.500 ns: resolve write to ce738cc is
+       ...9664979b..., expected ...91649299...``
+     - every run but ``partial`` and ``idle``
+   * - BL1 destination ignores the lane result register (``current`` always
+       from ``bl1_planes``)
+     - S1
+     - ``check failed at 1461.500 ns: resolve write to ce738cd is
+       ...a9d49c3e, expected ...a4d29c42``
+     - ``peak``, ``resets``, both ``random``
+   * - no read again in RDT after a write to the waiting quad
+       (``rop_cache_data``, ``reread`` tied low)
+     - S2
+     - ``check failed at 2094.500 ns: resolve write to d0127a3 is
+       ...9062ba4140, expected ...aaf882d176b1``
+     - ``workload``, ``registers``, both ``random``
+
+The break of the MRG register alone was at first not caught by S1, which then
+tested distances 2 and 3 only. At distance 1 the older blend's results reach
+the younger quad only in its move from BL2 to MRG, so distance 1 was added to
+the test. The fill probe was seen failing on a fill engine that loads plane 1
+of every compressed block (``a fill of one plane takes 39 cycles to its
+resolve write, one of two planes 39``).
 
 Mutants
 -------
 
-Sign-off's mutant check passes with 26 of 30 mutants caught over all modules
-and 18 of 20 in control logic (commit of the torn-block tests). These
-survivors have no test yet:
+Sign-off's mutant check was run with ``signoff run signoff/rop_slice.toml
+--only mutants -j 3`` on the RTL of commit 37f2148 (unchanged since 53b8232),
+once with the bench of that commit and once with the bench of this chapter.
+Both drew the same 30 mutants over all modules and 20 in control logic, after
+the check had replaced two as proved equivalent (``rop_frag_match.sv:378`` and
+``:385``).
 
 .. list-table::
    :header-rows: 1
 
-   * - place
-     - why no port shows it
+   * - bench
+     - caught of 30, all modules
+     - caught of 20, control logic
+     - time
+   * - commit 37f2148
+     - 27
+     - 18
+     - 456 s
+   * - with the fill probe and S1 at distance 1
+     - 28
+     - 18
+     - 380 s
+
+The bars are 26 of 30 and 14 of 20. The survivors and their status:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 60 12
+
+   * - place (as sign-off names it)
+     - reasoning
+     - status
+   * - ``rop_l2_port.sv:489``, ``header_two_planes`` stuck at 1 in
+       ``last_part``
+     - A compressed fill of one plane also reads plane 1 from staging. The
+       macro write count still comes from the header, so plane 1 is not
+       written, and only the fill takes four cycles longer.
+     - caught by the fill probe (``misses``)
    * - ``rop_tags.sv:107``, bit 0 of the hit age stuck at 1
-     - the victim order changes only when two ages become equal, which no
-       test reaches
-   * - ``rop_l2_port.sv:483``, a one-plane fill also loads plane 1
-     - nothing reads plane 1 of a one-plane block
-   * - ``rop_cache_data.sv:174`` and ``:207``, extra plane 1 and pool read
-       enables
-     - extra reads change no data; only the SRAM enable check of the power
-       runs sees them
-   * - ``rop_blend_dispatch.sv:240`` and ``rop_scoreboard.sv:551``
-     - not yet analyzed
+     - The 32 ages are always a permutation of 0 to 31: reset loads each
+       tag's number, and a touch, which comes only with a hit, sets the hit
+       tag to 0 and adds one to every tag younger than it. With an even hit
+       age h the mutant also admits age h to the increment, but only the hit
+       tag holds h, and it is set to 0 first. The update is the same in
+       every reachable state. Sign-off's proof starts from zeros, where all
+       ages are equal, so it cannot use this.
+     - equivalent
+   * - ``rop_scoreboard.sv:551``, ``tag_write_tag`` raised for every
+       ``cmd_done``
+     - The extra pulses come at the end of a write-back (``WRITEBACK``) and
+       of an expanded quad's reads (``READ``). In both states the pipeline
+       has drained and the sequencer is outside ``EVICT``, ``FILL`` and
+       ``EXPAND``, so ``tag_write_hint`` is low and the clock gate of every
+       tag entry is closed. No tag flop changes.
+     - equivalent
+   * - ``rop_cache_data.sv:174``, plane 1 read (lower half) for every plane
+       count, and ``rop_cache_data.sv:207``, pool plane 2 read (upper half)
+       always
+     - The extra read changes only the macro output of a plane that the
+       block does not use. MAT passes that word on as plane entries that no
+       sample names. Such entries are written back when the block later
+       gains the plane, and the interface lets them hold any value, so no
+       specified port value changes. The SRAM enable check of the power runs
+       flags a read of a plane above the block's planes in use.
+     - no port test, caught by the SRAM enable check
+
+The SRAM enable check was run once on the mutant of line 174, in a scratch
+copy, with ``make sram-enables``. It failed on the ``partial`` run (222
+violations) and the ``idle`` run (162), the first being ``SRAM ENABLE
+VIOLATION at 349.500 ns: u_plane1_lo read for a block of 1 planes``. The
+mutant of line 207 was not run through it.
+
+Coverage
+--------
+
+Sign-off's coverage check (``signoff run signoff/rop_slice.toml --only
+coverage -j 2``) passes on the RTL of commit 37f2148 with the bench of this
+chapter, unchanged from commit 53b8232:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - covered
+     - bar
+   * - lines
+     - 99.45% (1,259 of 1,266)
+     - 90%
+   * - branches
+     - 98.43% (565 of 574)
+     - 90%
+
+What is not reached lies in ``rop_l2_port`` (the resolve beat at lines 383 to
+385, the arms that wait for a staging grant or a queue push at lines 527,
+581, 648, 660 and 682, and a default state arm) and in ``rop_scoreboard``
+(the arm at line 434 and a default state arm).
 
 Known gaps
 ----------
 
-* The SRAM enables and the SRAM write cycle are not visible at any port.
-  The partial-load enable check belongs to the power runs, which have not
-  been run.
-* The scan ports are never exercised, and ``scan_out`` is not checked. The
-  scan shift simulation is still to be written.
-* Verilator simulates two states, so unknown values are not checked. The
-  four-state check after reset is still to be written.
+* The SRAM enables and the SRAM write cycle are not visible at any port, and
+  the bench may not look inside the slice. The SRAM enable check of the
+  power runs (``make sram-enables``) judges the enables.
+* The scan shift simulation (``make scan-sim``) and the four-state check
+  after reset (``make xcheck``) run on netlists outside the bench.
+* Verilator simulates two states, so the bench checks no unknown values.
 * ``MISS_COUNT`` and ``EXPAND_COUNT`` are checked within ranges only.
 * The bench prints both throughput figures but does not fail on them; the
   goals of 95 are judged by sign-off.
 * Up to 63 outstanding credits are reached only when a random seed draws
   them.
-* The gate-level runs have not been run. Coverage passes with 99.4% of
-  lines and 98.4% of branches (sign-off coverage check, commit c994d01).
+* This chapter records no gate-level run of the bench.

@@ -389,6 +389,11 @@ module rop_tb;
   longint probe_accept = -1;
   longint probe_request = -1;
 
+  // fill probe: the first L2 write once armed, and the last response before it
+  bit     write_probe = 1'b0;
+  longint probe_write = -1;
+  longint last_response = -1;
+
   longint transfer_cycles [$];
 
   // cycles from the n-th last transfer to the last one
@@ -496,6 +501,9 @@ module rop_tb;
     end
     if (l2_req_write) begin
       l2_writes++;
+      if (write_probe && probe_write < 0) begin
+        probe_write = cycle;
+      end
       if (l2_req_tag != 0) begin
         fail($sformatf("write to %07h carries tag %0d", l2_req_addr, l2_req_tag));
       end
@@ -562,6 +570,7 @@ module rop_tb;
       l2_rsp_tag <= responses[pick].tag;
       l2_rsp_data <= responses[pick].data;
       tag_busy[responses[pick].tag] = 0;
+      last_response = cycle;
       if (credit_wait) begin
         responses_dropped++;
       end else begin
@@ -1460,9 +1469,51 @@ module rop_tb;
              plan.written_compressed, plan.written_expanded);
     reached(plan.misses > 96 && plan.written_compressed > 8 && plan.written_expanded > 8,
             "misses on more blocks than tags with write-backs in both formats");
+    probe_fill();
     flush();
     reset_in_write_back();
     flush();
+  endtask
+
+  // A fill makes one staging read for each plane in use of each quad, so after its last response
+  // a block of one plane reaches its resolve write sooner than a block of two. Both victims are
+  // clean, so the resolve write is the first one.
+  task automatic probe_fill();
+    int probed [2];
+    longint gap [2];
+    int waited;
+    for (int k = 0; k < 2; k++) begin
+      probed[k] = fresh_block();
+      for (int q = 0; q < 4; q++) begin
+        build_slots(probed[k], q, k + 1);
+      end
+    end
+    for (int i = 0; i < TAGS; i++) begin
+      put(OP_RESOLVE, fresh_block(), 0, '0, '0);
+    end
+    for (int k = 0; k < 2; k++) begin
+      wait_quiet(48);
+      probe_write = -1;
+      write_probe = 1'b1;
+      put(OP_RESOLVE, probed[k], 0, '0, '0);
+      waited = 0;
+      while (probe_write < 0 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      write_probe = 1'b0;
+      gap[k] = probe_write - last_response;
+      if (probe_write < 0) begin
+        fail($sformatf("no resolve write after the fill of a block of %0d planes", k + 1));
+      end
+    end
+    $display("fill probe: resolve write %0d cycles after the last fill response for one plane, %0d for two",
+             gap[0], gap[1]);
+    if (gap[0] >= gap[1]) begin
+      fail($sformatf("a fill of one plane takes %0d cycles to its resolve write, one of two planes %0d",
+                     gap[0], gap[1]));
+    end
+    wait_quiet(48);
   endtask
 
   // A core reset while the expanded write-back of a three-plane victim waits for credits tears
@@ -1676,10 +1727,11 @@ module rop_tb;
     end
     wait_quiet(48);
 
-    // Blends to one quad two and three cycles apart, with blends to other quads between. The
-    // younger one leaves MAT before the older one's merged planes are registered.
+    // Blends to one quad one to three cycles apart, with blends to other quads between. The
+    // younger one leaves MAT before the older one's merged planes are registered, and at
+    // distance 1 the older's results reach it only in the move from BL2 to MRG.
     block = fresh_block();
-    for (int distance = 2; distance <= 3; distance++) begin
+    for (int distance = 1; distance <= 3; distance++) begin
       for (int variant = 0; variant < 4; variant++) begin
         target = block;
         q = range(0, 3);
