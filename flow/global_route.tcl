@@ -11,14 +11,14 @@ restrict_cells
 # route
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion_global_route.rpt
 
 # repair on routed parasitics at SS; the tree's pass has repaired hold at FF
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
 unset_dont_use [get_lib_cells */*_ASAP7_75t_$fast_vt]
-set setup_iterations 300
+set setup_iterations 60
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $setup_iterations
