@@ -25,7 +25,7 @@ Views
      - ``rop_slice.lef``
      - bounding box, pins, and an obstruction over the notch on every layer
    * - timing and power
-     - ``rop_slice_ss.lib``, ``rop_slice_tt.lib``, ``rop_slice_ff.lib``
+     - ``rop_slice_SS.lib``, ``rop_slice_TT.lib``, ``rop_slice_FF.lib``
      - one view for each corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
        FF (0.77 V, 0 C)
    * - netlist
@@ -41,8 +41,9 @@ Views
 Each Liberty view is written in a tool session of its own, because with several
 corners loaded the fast view takes the slow corner's clock-to-output and hides
 hold misses at the chip level. The ten macros are the kit's abstract memories,
-which have no layout. The GDS holds them as empty cells of the same names, so
-chip-level DRC and LVS must treat them as black boxes.
+which have no layout. The GDS holds them as cells of the same names with only
+their LEF pins and obstructions drawn, so chip-level DRC and LVS must treat
+them as black boxes.
 
 Placement and pins
 ------------------

@@ -94,6 +94,32 @@ The placed design of run 06 (synthesis 72,856 cells after the timing work)
 has 83,629 instances, macros and taps included, which is 1.67 times the
 estimate.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 4b5ff98. Any later change to it needs a reason
+from a report, a review finding or a failing test, named in its commit. At
+freeze the RTL synthesizes to 71,347 cells and 13,378 um2 with the macros, and
+the 54% starting utilization gives this outline (``make floorplan``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bounding box
+     - 251.64 by 125.82 um, 31,661.3 um2
+   * - notch
+     - from (150.98, 62.91) to the northeast corner, 100.66 by 62.91 um
+   * - L outline
+     - 25,329.1 um2
+   * - L core
+     - 24,922.6 um2, with 53.7% used at synthesis
+
+The outline is the bound on the die area from freeze on. The routed run 08
+was made from the RTL before the freeze's clock-gating change (commit 53b8232)
+on the outline of 252.72 by 126.36 um that its synthesis gave.
+
 Memories
 --------
 
