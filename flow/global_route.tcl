@@ -9,23 +9,12 @@ check_constraints
 restrict_cells
 
 # route
+# Run 08 still overflowed after 30 rounds, and the router then dropped the clock nets' wider rules and
+# began again, at over a minute a round. Ten rounds bound the stage; what overflows is reported.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion_global_route.rpt
-
-# repair on routed parasitics at SS; the tree's pass has repaired hold at FF
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports {scan_en scan_in[*]}]
-unset_dont_use [get_lib_cells */*_ASAP7_75t_$fast_vt]
-set setup_iterations 60
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $setup_iterations
-# as after the tree, hold moves may touch failing setup paths
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing to repair and is kept for the record.
 repair_antennas
