@@ -9,8 +9,18 @@ check_constraints
 restrict_cells
 
 # route
-# Run 08 still overflowed after 30 rounds, and the router then dropped the clock nets' wider rules and
-# began again, at over a minute a round. Ten rounds bound the stage; what overflows is reported.
+# Run 08 still overflowed after 30 rounds, and the router then dropped the clock nets' wider rules one
+# batch at a time and began again each time, at up to a minute a round. The rules that the tree builder
+# put on its root nets are therefore taken off before routing, and ten rounds bound the stage; what
+# overflows is reported.
+set rules_removed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules_removed
+  }
+}
+puts "non-default rules taken off $rules_removed nets"
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_iterations 10 -allow_congestion -verbose \
