@@ -26,11 +26,10 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion_global_route.rpt
 
-# ASAP7's technology LEF has no antenna rules, so this finds nothing to repair and is kept for the record.
-repair_antennas
+# ASAP7's technology LEF has no antenna rules and the kit no diode cell, so antennas are only checked.
+estimate_parasitics -global_routing
 check_antennas -report_file $reports/antenna_global_route.rpt
 
-estimate_parasitics -global_routing
 report_wns
 report_tns
 report_worst_slack -min
