@@ -8,6 +8,29 @@ read_constraints $func_sdc
 check_constraints
 restrict_cells
 
+# pins
+# The grid puts an M6 strap pair along every edge of the core, so a pin on M7 or M6 at the die edge can
+# reach the logic only over or past the straps, and the router found no path from the south edge's M7
+# pins (DRT-0255). Every pin on M6 or M7 moves to M4 or M5 at the same place.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes [$bpin getBoxes]
+    if {[llength $boxes] != 1} continue
+    set box [lindex $boxes 0]
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni {M6 M7}} continue
+    set lower [dict get {M6 M4 M7 M5} $layer]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set size [list [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
+    place_pin -pin_name [$bterm getName] -layer $lower -location $location -pin_size $size
+    incr moved
+  }
+}
+puts "$moved pins moved from M6 and M7 to M4 and M5"
+
 # route
 # Run 08 still overflowed after 30 rounds, and the router then dropped the clock nets' wider rules one
 # batch at a time and began again each time, at up to a minute a round. The rules that the tree builder
