@@ -5,9 +5,9 @@ The architecture plan was reviewed against the requirements before design
 work began, and each fault was shown with a failing case. Every row below
 gives that case, the fix that the specification now makes, and the bench run
 or flow run that covers it. A row is covered when the runs it names pass in
-sign-off's bench and mutant checks and under ``make model``. Gate-level runs
-and the power and IR runs come with the first routed database, so the parts of
-R6 and R11 that rest on them are still open.
+sign-off's bench and mutant checks and under ``make model``. The power and IR
+runs come with the first routed database, so the part of R11 that rests on
+them is still open.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +98,9 @@ R6 and R11 that rest on them are still open.
      - resets run: every unit idle with valid, dirty and pooled tags, then a
        core reset of the minimum length, after which the pool takes
        exactly 16 blocks again; sign-off's gate-level runs from random
-       starts (not run yet)
-     - covered, gate-level part open
+       starts and from all ones, which pass on the synthesized netlist and
+       the netlist after the clock tree of run 08
+     - covered
    * - R7
      - high
      - A clear or resolve of a block one cycle before or after a quad to
@@ -170,7 +171,9 @@ R6 and R11 that rest on them are still open.
        each macro's Liberty with its internal power removed and names it for
        the power and IR runs, so each macro counts the required figure,
        marked as an estimate.
-     - sign-off's power and IR runs on the workload activity (not run yet)
+     - ``make macro-libs`` writes the copies and the sign-off configuration
+       names them; sign-off's power and IR runs on the workload activity
+       wait for a routed database
      - open
    * - R12
      - medium

@@ -173,6 +173,12 @@ The L2 pins run from the staging channel to the channel west of the cache
 row (x from 43.8 to 128.0 um in the first placement), so that no pin sits
 under the cache row.
 
+The grid puts a pair of M6 straps along every edge of the core, and in run 08
+the detailed router found no path from the south edge's M7 pins past them.
+Until the floorplan places them so, the flow moves every pin on M6 or M7 to M4
+or M5 at the same place before global routing (421 pins). Same-layer pins are
+then about 0.13 um apart on the south edge, which the layers' spacing allows.
+
 Routing layers
 --------------
 

@@ -261,6 +261,41 @@ What is not reached lies in ``rop_l2_port`` (the resolve beat at lines 383 to
 581, 648, 660 and 682, and a default state arm) and in ``rop_scoreboard``
 (the arm at line 434 and a default state arm).
 
+Netlist checks
+--------------
+
+The project's own checks on netlists, run on run 08's netlist after the clock
+tree and hold repair (RTL of commit 53b8232). Each was first seen failing on a
+broken copy of a netlist or an injected enable; the commands are in the run
+records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+   * - scan shift through every chain
+     - ``make scan-sim NETLIST=...``
+     - pass: chains traced from the netlist (hold buffers included) equal the
+       flow's chain list, no chain ends on a synchronizer's first stage, and
+       2,361 shift cycles of three patterns come out of all 16 chains
+   * - four states after reset (Icarus)
+     - ``make xcheck NETLIST=...``
+     - pass: no control output unknown in 1,000 ``clk`` and 200 ``reg_clk``
+       cycles after the minimum resets, starting from unknown flops
+   * - SRAM enables
+     - ``make sram-enables``
+     - pass on the partial and idle runs, 0 violations
+   * - power ratios (TT, no parasitics)
+     - ``make power-ratios NETLIST=...``
+     - fail: idle 27.8% and partial 72.9% of full load, against 15% and 40%
+
+Sign-off's gate-level check passes on the synthesized netlist and on the
+netlist after the tree (24 of 24 runs, from three random starts and from all
+ones), and its equivalence checks prove that netlist equal to the synthesized
+one and to the RTL.
+
 Known gaps
 ----------
 
@@ -275,4 +310,5 @@ Known gaps
   goals of 95 are judged by sign-off.
 * Up to 63 outstanding credits are reached only when a random seed draws
   them.
-* This chapter records no gate-level run of the bench.
+* No gate-level run of the bench has been made on a routed netlist, and the
+  frozen RTL's netlist has not been through the gate-level checks.

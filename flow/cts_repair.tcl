@@ -20,6 +20,9 @@ unset_case_analysis [get_ports {scan_en scan_in[*]}]
 # repaired again after global routing.
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 
+# new buffers onto the supply nets
+global_connect
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -32,6 +32,9 @@ set_case_analysis 0 $test_ports
 unset_dont_use [get_lib_cells */*_ASAP7_75t_$fast_vt]
 repair_timing -setup -setup_margin $setup_margin_ps
 
+# new buffers onto the supply nets
+global_connect
+
 estimate_parasitics -placement
 report_wns
 report_tns

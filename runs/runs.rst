@@ -2,10 +2,11 @@ Runs
 ====
 
 Every run of the flow that decided something, in order. Setup figures are at
-SS with 5% OCV (10% on the macros), 30 ps of setup uncertainty on ``clk`` and
-ideal clocks, with parasitics estimated from placement. Hold is not judged
-before the clock tree is built, and no run has reached global routing, so
-overflow and DRC counts do not exist yet.
+SS with 5% OCV (10% on the macros) and 30 ps of setup uncertainty on ``clk``,
+with ideal clocks and parasitics estimated from placement up to run 07. Run
+08 is the first with a clock tree, hold repair and global routing; its figures
+are on global-routing parasitics at SS. No run has a routed database yet, so
+DRC counts do not exist.
 
 .. list-table::
    :header-rows: 1
@@ -91,5 +92,15 @@ overflow and DRC counts do not exist yet.
      - not routed
      - not routed
      - 15,336
+   * - 08
+     - 53b8232, flow of f992292
+     - global route; detailed route stopped
+     - -419 ps
+     - -369 ns
+     - +461.1 ps (placed)
+     - -87 ps at SS after 11,410 hold buffers
+     - 69,821
+     - not routed
+     - 16,884
 
 CI runs ``make ci`` on every landing; its last run is given in the README.
