@@ -125,7 +125,9 @@ does not come from the clock rules:
 
 .. image:: ../doc/congestion.png
 
-The map (``scripts/congestion_map.py`` on the router's report) shows every
+The map (``scripts/congestion_map.py build/rop_slice/reports/congestion_global_route.rpt
+doc/congestion.png --die 252.72 126.36 --notch 151.632 63.18 --scale 3``, on
+the router's report) shows every
 overflow east of x = 125 um: in the channels between the cache macros, where
 the ``u_mask`` and plane pairs face each other, and in a band under the notch
 that reaches into it, where the router, short of room at the inner corner, ran
