@@ -40,7 +40,7 @@ f992292.
 | utilization of the L core | 54% at the start | 53.9% at synthesis, 61.3% placed, 67.2% after hold repair | run 08 |
 | SLVT share | 25% of instances at most | 2.3% | run 08 |
 | register clock skew, SS and FF | (no limit; sign-off judges port registers) | 105.7 ps and 80.2 ps | run 08, own clock report |
-| global routing | no overflow | 69,822 overflows (M2, M4, M6) | run 08 |
+| global routing | no overflow | 69,821 overflows (M2, M4, M6) | run 08 |
 | detailed routing, DRC, LVS, antennas | clean | not reached: the router stopped with no path for 9 nets at the macros' pin edges | run 08 |
 | setup and hold, every mode, SS and FF, 5% OCV, extracted | no negative slack | not reached; on global-routing parasitics at SS: setup -419 ps (TNS -369 ns), hold -87 ps | run 08 |
 | static IR drop at 1.25 times full load | 3% per rail (2.4% at full load) | not reached: no routed database | |
