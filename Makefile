@@ -44,7 +44,7 @@ define openroad_stage
 endef
 
 .PHONY: synth floorplan pdn scan global_place scan_stitch repair place timing image check-floorplan \
-	ci ci-place design-figures macro-libs cts cts_repair global_route route final gds views clock-report signoff
+	ci ci-place design-figures macro-libs cts scan_order cts_repair global_route route final gds views clock-report signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -57,6 +57,7 @@ place: $(BUILD)/placed.odb timing image
 timing: $(BUILD)/reports/placed_timing_func.txt $(BUILD)/reports/placed_timing_shift.txt
 image: $(BUILD)/reports/placed.png
 cts: $(BUILD)/cts.odb
+scan_order: $(BUILD)/scan_order.odb
 cts_repair: $(BUILD)/cts_repair.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
@@ -101,8 +102,13 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(call hashed,flow/cts.tcl $(FUNC_SDC)) $(
 	$(call openroad_stage,flow/cts.tcl,cts)
 	@grep -E "macros clocked from" $(BUILD)/logs/cts.log
 
+# The scan chains are ordered again along the built tree, which takes most hold paths off them.
+$(BUILD)/scan_order.odb: $(BUILD)/cts.odb $(call hashed,flow/scan_order.tcl $(FUNC_SDC)) $(flow_common)
+	$(call openroad_stage,flow/scan_order.tcl,scan_order,CORNERS=FF)
+	@grep -E "^(before|after):|without a load" $(BUILD)/logs/scan_order.log
+
 # The repair after the tree sees SS and FF together for hold; the one after global routing sees SS.
-$(BUILD)/cts_repair.odb: $(BUILD)/cts.odb $(call hashed,flow/cts_repair.tcl $(FUNC_SDC)) $(flow_common)
+$(BUILD)/cts_repair.odb: $(BUILD)/scan_order.odb $(call hashed,flow/cts_repair.tcl $(FUNC_SDC)) $(flow_common)
 	$(call openroad_stage,flow/cts_repair.tcl,cts_repair,CORNERS="SS FF")
 	@grep -E "^(wns|tns|worst slack|Design area)" $(BUILD)/logs/cts_repair.log
 
@@ -199,7 +205,7 @@ include model/model.mk
 
 # gate-level checks
 NETLIST ?= $(BUILD)/final.v
-SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/scan_chains_ordered.txt
 SYNCHRONIZERS ?= $(BUILD)/synchronizers.txt
 GATE_BUILD ?= build/gates
 GATE_THREADS ?= 3

@@ -395,7 +395,16 @@ After synthesis every flop is replaced by an SDFH scan flop and stitched by
 the flow's own script, because the tool's scan replacement fails on ASAP7.
 There are 16 chains. Chains 0 to 14 hold the ``clk`` flops, divided by
 placement into 15 regions of nearly equal flop count and ordered by placement
-within each. Chain 15 holds the ``reg_clk`` flops. No chain ends on a
+within each. Chain 15 holds the ``reg_clk`` flops. Once the clock tree is
+built, each chain keeps its flops and is ordered again depth first through the
+tree (``flow/scan_order.tcl``): the flops of one leaf buffer follow each other,
+and a chain goes on to the nearest branch of the same parent before a more
+distant one, so that a shift hop's launch and capture clocks share all but the
+last branches and the derates of the shared part cancel. The last flop of each
+chain stays last. On the tree of run 08 this took the scan inputs that miss
+hold by the 10 ps repair margin at FF from 5,791 to 336 (worst -79.5 ps to
+-51.7 ps); the hold repair of that run had put 5,790 of its 6,778 buffer
+chains on scan inputs. No chain ends on a
 synchronizer's first stage, since that flop captures an asynchronous input and
 its value cannot be predicted. Shift runs at 100 MHz with ``scan_en`` and
 ``test_mode`` high, and in test mode the resets come straight from the pins.

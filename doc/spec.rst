@@ -448,5 +448,6 @@ synchronizer stages, the clock gate's enable flop and latch, and the longest
 internal handshake, with a margin: 16 ``clk`` cycles and 8 ``reg_clk`` cycles.
 
 Scan flops replace every flop after synthesis and form 16 chains, 0 to 14 on
-``clk`` and 15 on ``reg_clk``, ordered by placement. ``scan_en`` drives the
+``clk`` and 15 on ``reg_clk``, divided by placement and ordered along the
+clock tree. ``scan_en`` drives the
 clock gates' test enables.

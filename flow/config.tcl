@@ -69,6 +69,10 @@ set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 set tap_distance 25
 set macro_channel 10.0
 set macro_halo 2.0
+# The staging buffer's foot above the core's south edge, and the gap between the core's west edge and the
+# first L2 pin.
+set staging_raise 12.96
+set l2_edge_gap 1.0
 
 # power grid
 set bump_pitch 50.0
@@ -79,7 +83,9 @@ set top_strap_width 1.6
 set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
-set routing_adjustment 0.25
+# Global routing's capacity reductions by layer. M2 and M3 keep room for pin access; above them the
+# uniform 0.25 of run 08 left 70,065 overflows on run 08's tree, and 0.05 left 42,834 (same database).
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 
 # repair
 set slvt_share_max 0.25

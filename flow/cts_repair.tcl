@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/cts.odb
+read_db $build/scan_order.odb
 set_layer_parasitics
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

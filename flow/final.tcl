@@ -3,9 +3,12 @@ read_db $build/routed.odb
 
 # fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires beside them.
+# Each threshold voltage's cells take fillers of their own implant.
 set fill_cells {}
-foreach name {FILLER FILLERxp5} {
-  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+foreach vt $vt_tags {
+  foreach name {FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 global_connect

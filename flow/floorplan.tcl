@@ -56,6 +56,15 @@ foreach layer [$tech getLayers] {
   }
 }
 
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+
 # macro groups
 proc find_macro {pattern} {
   global macros
@@ -79,11 +88,21 @@ if {[llength $macros] != [llength $row] + 1} {
   error "[llength $macros] macros, expected [expr {[llength $row] + 1}]"
 }
 
+# staging buffer
+# On the west edge, mirrored so that its pins face east towards the L2 logic, and raised off the south
+# edge, which the L2 pins take from the southwest corner on. Its foot is on a whole pair of rows.
+set staging_x $m
+set staging_y [expr {$m + round($staging_raise / (2 * $row_height)) * 2 * $row_height}]
+place_macro -macro_name [$staging getName] -location [list $staging_x $staging_y] -orientation MY -exact
+set staging_top [expr {$staging_y + double([[$staging getMaster] getHeight]) / $dbu}]
+
 # cache row
-# R0 puts a macro's pins on its west edge. The mask faces west towards the inner corner, and each
-# plane follows as a pair, _lo in MY and _hi in R0, whose pin edges face one common channel.
-# The row is flush with the south and east edges, the pool macros at the far end. Each macro
-# starts on a whole site, so the rows beside it end cleanly.
+# R0 puts a macro's pins on its west edge. The mask faces west, and each plane follows as a pair, _lo in
+# MY and _hi in R0, whose pin edges face one common channel; the backs of neighbouring macros abut.
+# The row is flush with the south edge and starts one channel east of the L2 pins, so that about half of
+# it lies under the short arm: run 08 and its routing trials with the row flush east overflowed around
+# the inner corner, where the read and write buses of all nine macros turned north into the short arm.
+# Each macro starts on a whole site, so the rows beside it end cleanly.
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
 set offsets {}
 set offset 0.0
@@ -95,7 +114,12 @@ foreach inst $row {
   incr index
 }
 set row_width [expr {[lindex $offsets end] + $macro_width}]
-set cache_row_x [expr {$m + floor(($width - 2 * $m - $row_width) / $site_width + 1e-6) * $site_width}]
+set l2_count [llength [port_names l2_*]]
+set l2_start [expr {$m + $l2_edge_gap}]
+set cache_row_x [expr {ceil(($l2_start + $l2_count * $pin_step + $macro_channel) / $site_width - 1e-6) * $site_width}]
+if {$cache_row_x + $row_width > $width - $m} {
+  error [format "the cache row ends at %.1f um, past the east edge" [expr {$cache_row_x + $row_width}]]
+}
 set index 0
 foreach inst $row offset $offsets {
   set orientation [expr {$index % 2 ? "MY" : "R0"}]
@@ -103,12 +127,8 @@ foreach inst $row offset $offsets {
     -orientation $orientation -exact
   incr index
 }
-
-# staging buffer
-# Flush with the southwest corner and mirrored, so that its pins face east towards the L2 logic.
-place_macro -macro_name [$staging getName] -location [list $m $m] -orientation MY -exact
-set staging_east [expr {$m + double([[$staging getMaster] getWidth]) / $dbu}]
-set staging_top [expr {$m + double([[$staging getMaster] getHeight]) / $dbu}]
+puts [format "cache row from x %.3f to %.3f um, staging buffer from y %.3f to %.3f um" \
+  $cache_row_x [expr {$cache_row_x + $row_width}] $staging_y $staging_top]
 
 check_macros
 foreach inst $macros {
@@ -145,14 +165,6 @@ proc place_pin_row {pins layers start direction step inward} {
   }
 }
 
-proc port_names {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
-  }
-  return [lsort -dictionary $names]
-}
-
 # The quads arrive on the notch's inner edges, with clk nearest the corner so that its tree
 # spreads into both arms. The color bus climbs the notch's west edge.
 set quad_control [concat clk [port_names quad_valid] [port_names quad_ready] [port_names quad_op*] \
@@ -160,11 +172,10 @@ set quad_control [concat clk [port_names quad_valid] [port_names quad_ready] [po
 place_pin_row $quad_control $horizontal_edge_layers [list [expr {$inner_x + 0.5}] $inner_y] {1 0} $pin_step {0 -1}
 place_pin_row [port_names quad_color*] $vertical_edge_layers [list $inner_x [expr {$inner_y + 0.5}]] {0 1} $pin_step {-1 0}
 
-# The L2 pins fill the south edge between the staging channel and the channel west of the cache row.
+# The L2 pins fill the south edge from the southwest corner to the channel west of the cache row.
 set l2 [port_names l2_*]
-set l2_start [expr {$staging_east + $macro_channel}]
 set l2_step [expr {($cache_row_x - $macro_channel - $l2_start) / [llength $l2]}]
-if {$l2_step < $pin_step} {
+if {$l2_step < $pin_step - 1e-6} {
   error [format "L2 pins need %.1f um of the south edge, %.1f um is free" \
     [expr {$pin_step * [llength $l2]}] [expr {$cache_row_x - $macro_channel - $l2_start}]]
 }

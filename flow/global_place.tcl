@@ -7,7 +7,9 @@ check_supply
 set_layer_parasitics
 restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The wirelength mode leaves out the timing-driven and routability passes, which take most of the run.
 if {$::env(PLACE_MODE) eq "timing"} {

@@ -45,7 +45,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "non-default rules taken off $rules_removed nets"
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion_global_route.rpt
 

@@ -21,6 +21,9 @@ write_timing_model -library_name ${design}_$corner $build/views/${design}_$corne
 
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
-  write_verilog -remove_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt $tap_cell] \
-    $build/views/$design.v
+  set fill_cells {}
+  foreach vt $vt_tags {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $build/views/$design.v
 }
