@@ -73,6 +73,8 @@ set macro_halo 2.0
 # first L2 pin.
 set staging_raise 12.96
 set l2_edge_gap 1.0
+# The cache row's first macros (mask, plane 0 and plane 1) start next to the L2 pins; the rest are flush east.
+set cache_row_split 5
 
 # power grid
 set bump_pitch 50.0

@@ -99,36 +99,49 @@ set staging_top [expr {$staging_y + double([[$staging getMaster] getHeight]) / $
 # cache row
 # R0 puts a macro's pins on its west edge. The mask faces west, and each plane follows as a pair, _lo in
 # MY and _hi in R0, whose pin edges face one common channel; the backs of neighbouring macros abut.
-# The row is flush with the south edge and starts one channel east of the L2 pins, so that about half of
-# it lies under the short arm: run 08 and its routing trials with the row flush east overflowed around
-# the inner corner, where the read and write buses of all nine macros turned north into the short arm.
-# Each macro starts on a whole site, so the rows beside it end cleanly.
+# The row is flush with the south edge and falls into two groups. The mask and planes 0 and 1 start one
+# channel east of the L2 pins, so that they lie under the short arm and their buses turn north without
+# passing the inner corner. The pool pairs, read only for blocks with three or more planes, are flush
+# with the east edge, so that no logic lies east of them. Run 08, with the whole row flush east, and a
+# trial with the whole row next to the L2 pins, both overflowed in global routing: the first around the
+# inner corner, the second over the pool macros, where only M6 runs horizontally, for the logic that
+# the placer put east of them. Each macro starts on a whole site, so the rows beside it end cleanly.
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
-set offsets {}
-set offset 0.0
-set index 0
-foreach inst $row {
-  lappend offsets $offset
-  set macro_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-  set offset [expr {ceil(($offset + $macro_width + ($index % 2 ? $macro_channel : 0)) / $site_width - 1e-6) * $site_width}]
-  incr index
+proc group_offsets {insts first_index} {
+  global site_width dbu macro_channel
+  set offsets {}
+  set offset 0.0
+  set index $first_index
+  foreach inst $insts {
+    lappend offsets $offset
+    set macro_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    set offset [expr {ceil(($offset + $macro_width + ($index % 2 ? $macro_channel : 0)) / $site_width - 1e-6) * $site_width}]
+    incr index
+  }
+  return [list $offsets [expr {[lindex $offsets end] + $macro_width}]]
 }
-set row_width [expr {[lindex $offsets end] + $macro_width}]
+set west_group [lrange $row 0 [expr {$cache_row_split - 1}]]
+set east_group [lrange $row $cache_row_split end]
+lassign [group_offsets $west_group 0] west_offsets west_width
+lassign [group_offsets $east_group $cache_row_split] east_offsets east_width
 set l2_count [llength [port_names l2_*]]
 set l2_start [expr {$m + $l2_edge_gap}]
 set cache_row_x [expr {ceil(($l2_start + $l2_count * $pin_step + $macro_channel) / $site_width - 1e-6) * $site_width}]
-if {$cache_row_x + $row_width > $width - $m} {
-  error [format "the cache row ends at %.1f um, past the east edge" [expr {$cache_row_x + $row_width}]]
+set east_group_x [expr {$m + floor(($width - 2 * $m - $east_width) / $site_width + 1e-6) * $site_width}]
+if {$cache_row_x + $west_width + $macro_channel > $east_group_x} {
+  error [format "the cache row's west group ends at %.1f um, too near the pool group at %.1f um" \
+    [expr {$cache_row_x + $west_width}] $east_group_x]
 }
 set index 0
-foreach inst $row offset $offsets {
+foreach inst [concat $west_group $east_group] \
+    x [concat [lmap o $west_offsets {expr {$cache_row_x + $o}}] [lmap o $east_offsets {expr {$east_group_x + $o}}]] {
   set orientation [expr {$index % 2 ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list [expr {$cache_row_x + $offset}] $m] \
-    -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $m] -orientation $orientation -exact
   incr index
 }
-puts [format "cache row from x %.3f to %.3f um, staging buffer from y %.3f to %.3f um" \
-  $cache_row_x [expr {$cache_row_x + $row_width}] $staging_y $staging_top]
+puts [format "cache macros from x %.3f to %.3f and from %.3f to %.3f um, staging buffer from y %.3f to %.3f um" \
+  $cache_row_x [expr {$cache_row_x + $west_width}] $east_group_x [expr {$east_group_x + $east_width}] \
+  $staging_y $staging_top]
 
 check_macros
 foreach inst $macros {
