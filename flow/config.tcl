@@ -71,7 +71,7 @@ set macro_channel 10.0
 set macro_halo 2.0
 # The staging buffer's foot above the core's south edge, and the gap between the core's west edge and the
 # first L2 pin.
-set staging_raise 12.96
+set staging_raise 12.42
 set l2_edge_gap 1.0
 # The cache row's first macros (mask, plane 0 and plane 1) start next to the L2 pins; the rest are flush east.
 set cache_row_split 5

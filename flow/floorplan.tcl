@@ -92,7 +92,27 @@ if {[llength $macros] != [llength $row] + 1} {
 # On the west edge, mirrored so that its pins face east towards the L2 logic, and raised off the south
 # edge, which the L2 pins take from the southwest corner on. Its foot is on a whole pair of rows.
 set staging_x $m
-set staging_y [expr {$m + round($staging_raise / (2 * $row_height)) * 2 * $row_height}]
+# Every macro's signal pins lie on M4 at 0.012 um plus a multiple of 0.048 um above its origin, which is
+# the M4 track pattern, so a macro's foot must lie on a multiple of 0.048 um for its pins to be on
+# tracks. Run 08 and the first run on the frozen RTL had the cache row at the core's foot (0.54 um),
+# a quarter pitch off, and the detailed router found no path to pins along the macros' edges (DRT-0255).
+# A foot is taken on a row boundary: the first one at or above the wanted height that is on the pattern.
+set track_grid [$block findTrackGrid [$tech findLayer M4]]
+set m4_pitch [lindex [$track_grid getGridPatternY 0] 2]
+set m4_origin [lindex [$track_grid getGridPatternY 0] 0]
+proc macro_foot {wanted} {
+  global m row_height dbu m4_pitch m4_origin
+  set rows [expr {int(ceil(($wanted - $m) / $row_height - 1e-6))}]
+  for {set k $rows} {$k < $rows + 64} {incr k} {
+    set y [expr {round(($m + $k * $row_height) * $dbu)}]
+    # pin centres at 0.012 um above a multiple of 0.048 um, tracks at the pattern's origin plus pitches
+    if {($y + round(0.012 * $dbu) - $m4_origin) % $m4_pitch == 0} {
+      return [expr {double($y) / $dbu}]
+    }
+  }
+  error "no row boundary above $wanted um puts the macro pins on M4 tracks"
+}
+set staging_y [macro_foot [expr {$m + $staging_raise}]]
 place_macro -macro_name [$staging getName] -location [list $staging_x $staging_y] -orientation MY -exact
 set staging_top [expr {$staging_y + double([[$staging getMaster] getHeight]) / $dbu}]
 
@@ -132,15 +152,16 @@ if {$cache_row_x + $west_width + $macro_channel > $east_group_x} {
   error [format "the cache row's west group ends at %.1f um, too near the pool group at %.1f um" \
     [expr {$cache_row_x + $west_width}] $east_group_x]
 }
+set row_foot [macro_foot $m]
 set index 0
 foreach inst [concat $west_group $east_group] \
     x [concat [lmap o $west_offsets {expr {$cache_row_x + $o}}] [lmap o $east_offsets {expr {$east_group_x + $o}}]] {
   set orientation [expr {$index % 2 ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list $x $m] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $row_foot] -orientation $orientation -exact
   incr index
 }
-puts [format "cache macros from x %.3f to %.3f and from %.3f to %.3f um, staging buffer from y %.3f to %.3f um" \
-  $cache_row_x [expr {$cache_row_x + $west_width}] $east_group_x [expr {$east_group_x + $east_width}] \
+puts [format "cache macros at y %.3f from x %.3f to %.3f and from %.3f to %.3f um, staging buffer from y %.3f to %.3f um" \
+  $row_foot $cache_row_x [expr {$cache_row_x + $west_width}] $east_group_x [expr {$east_group_x + $east_width}] \
   $staging_y $staging_top]
 
 check_macros
