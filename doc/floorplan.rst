@@ -89,18 +89,21 @@ Regions
      - quad pins, ``rop_intake``, ``rop_tags``, ``rop_scoreboard``
      - the quads arrive here, and the tag result drives the address of every
        macro
-   * - long arm, from just west of the inner corner to the east edge
-     - the nine cache macros in one row, with the RDT and MRG flops in the
-       band north of the row
-     - the 576-bit read and write buses between the macros and their flops
-       stay short
+   * - long arm, south edge: the mask and planes 0 and 1 from the L2 pins to
+       just west of the inner corner, the pool pairs at the east edge
+     - the nine cache macros in two groups, with the RDT and MRG flops in the
+       band north of them
+     - the read and write buses between the macros and their flops stay
+       short; those of the macros read for every quad turn north into the
+       short arm without passing the inner corner, and no logic lies east of
+       the pool macros
    * - around the inner corner
      - ``rop_frag_match``
      - it lies between the macros' read data and the blend lanes
    * - short arm, southeast part
      - ``rop_blend_dispatch``, ``rop_blend_lane``, ``rop_blend_collect``
      - the read-modify-write loop crosses the inner corner once each way
-   * - long arm, west part, along the south edge
+   * - long arm, west part: the south edge and the west edge above it
      - ``u_staging``, ``rop_l2_port``, ``rop_resolve``, L2 pins
      - the L2 budgets need the L2 flops at the pins, and the 256-bit buses
        stay clear of the notch
@@ -115,25 +118,48 @@ Macros
 Every macro has all of its signal pins on one edge, on M4. In R0 that is the
 west edge and in MY the east edge. Macros are placed in R0 or MY only.
 
-The cache row runs from west to east as follows: a channel, ``u_mask`` (R0),
+The cache macros run from west to east as follows: a channel, ``u_mask`` (R0),
 then the pairs of plane 0, plane 1, pool plane 2 and pool plane 3. Each pair is
 its ``_lo`` macro in MY and its ``_hi`` macro in R0, facing one common channel
-of 10 um, and the backs of neighbouring macros abut. Nine macros of 8.36 um and
-five channels make the row 125.2 um long. It is placed flush with the south and
-east edges of the long arm, so that no narrow strip of rows is left beside or
-below it. For the estimated outline it begins about 31 um west of the inner
-corner, and a band of about 25 um remains between its top and the notch's south
-edge. The macros read for every quad (mask and plane 0) are nearest the inner
-corner, and the pool macros, read only for blocks with three or more planes,
-are farthest.
+of 10 um, and the backs of neighbouring macros abut. They stand in two groups
+near the south edge. The mask and the plane 0 and plane 1 pairs start one
+channel east of the last L2 pin: at the freeze outline they run from x = 82.8
+to 144.7 um, under the short arm and just west of the inner corner (x = 151.0
+um). The pool pairs, read only for blocks with three or more planes, are flush
+with the east edge, from x = 197.6 to 251.1 um, so that no logic lies east of
+them. Between the groups about 53 um of the long arm, next to the inner corner,
+hold logic, and a band of about 27 um remains between the macros' top and the
+notch's south edge.
+
+Every macro's signal pins lie on M4 at 0.012 um plus a multiple of 0.048 um
+above its origin, which is the kit's M4 track pattern, so each macro stands on
+a row boundary that is a multiple of 0.048 um: the cache macros at y = 2.16 um
+and ``u_staging`` at y = 12.96 um. The strip under the cache macros lies within
+their halo and holds no rows.
+
+Up to run 08 the row was one group flush with the east edge, beginning about
+25 um west of the inner corner, on the core's foot at y = 0.54 um. Global
+routing of run 08's tree then overflowed 70,065 times, and as often with its
+hold buffers removed, all of it around the inner corner and over the notch:
+the read and write buses of all nine macros ran west along the band to the
+corner to turn north into the short arm, across a cut only half the block
+high, while over the macros only M6 runs horizontally. Global routing right
+after global placement, with the routing settings of the present flow, gave
+24,804 overflows with that floorplan, 18,215 with the whole row next to the L2
+pins (the overflow then lay over the pool macros, for the logic that the
+placer put east of them) and 7,690 with the present two groups. The detailed
+router found no path to pins along the mask's and plane 0's edges (DRT-0255)
+in run 08 and in run 09, also where global routing had no overflow: with the
+macros' foot at 0.54 um their pins lay a quarter pitch off the M4 tracks.
 
 The macro inputs need 50 ps of hold at every corner, which a nearby flop does
 not give. Each input is expected to take about five hold buffers, and the
 channels are sized to hold them next to the pins.
 
-``u_staging`` is placed in MY at the west end of the south edge, flush with the
-west edge, with its pins facing east into a channel of 10 um towards
-``rop_l2_port``.
+``u_staging`` is placed in MY flush with the west edge, its pins facing east
+towards ``rop_l2_port``. It stands above the south edge, at y = 12.96 to
+59.76 um, so that the south edge from the southwest corner on is free for the
+L2 pins.
 
 Pins
 ----
@@ -159,19 +185,19 @@ M4 and M5, 0.256 um on M6 and M7).
        ``quad_op``, ``quad_addr``, ``quad_coverage``
      - 47
      - 5 um
-   * - south edge, from the staging channel to the cache row
+   * - south edge, from the southwest corner to the cache row's channel
      - ``l2_`` ports
-     - 556
-     - 61 um
+     - 557
+     - 71 um
    * - west edge, north of ``u_staging``
      - ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_`` ports, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
      - 112
      - 12 um
 
-The L2 pins run from the staging channel to the channel west of the cache
-row (x from 43.8 to 128.0 um in the first placement), so that no pin sits
-under the cache row.
+The L2 pins run from 1 um east of the core's west edge to the channel west of
+the cache row (x from 1.5 to 72.8 um at the freeze outline), so that no pin
+sits under the cache row.
 
 The grid puts a pair of M6 straps along every edge of the core, and in run 08
 the detailed router found no path from the south edge's M7 pins past them.

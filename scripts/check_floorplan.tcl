@@ -138,6 +138,38 @@ foreach inst $macros {
 check macros [expr {[llength $macros] == 10 && ![llength $wrong]}] \
   "[llength $macros] macros, R0 or MY, on the site grid, clear of the notch and of each other [lrange $wrong 0 3]"
 
+# Every signal pin of the kit's macros is an M4 square whose centre lies on the M4 track pattern when the
+# macro does; a macro off it leaves every pin between two tracks, which the detailed router could not reach
+# (DRT-0255 in runs 08 and 09). Each signal pin's centre must lie on a track of the block's M4 grid.
+set m4 [[ord::get_db_tech] findLayer M4]
+set grid [$block findTrackGrid $m4]
+if {$grid eq "NULL" || [$grid getNumGridPatternsY] < 1} {
+  error "no M4 track grid"
+}
+set off_track {}
+set pins_checked 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    # the kit's macro pins are single squares, so the pin's box is its shape
+    set rect [$iterm getBBox]
+    set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+    set on 0
+    for {set pattern 0} {$pattern < [$grid getNumGridPatternsY]} {incr pattern} {
+      lassign [$grid getGridPatternY $pattern] origin count step
+      if {($centre - $origin) % $step == 0} {
+        set on 1
+      }
+    }
+    incr pins_checked
+    if {!$on} {
+      lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check macro_pins_on_tracks [expr {$pins_checked > 0 && ![llength $off_track]}] \
+  "$pins_checked macro pin shapes on M4, [llength $off_track] off the M4 tracks [lrange $off_track 0 2]"
+
 # The cache macros' pins are on their west edge in R0, so the strip beside the pin edge must stay
 # clear of other macros for the channel's width.
 set blocked {}

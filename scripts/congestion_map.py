@@ -28,6 +28,8 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--notch", nargs=2, type=float, required=True, metavar=("X", "Y"))
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
+    parser.add_argument("--squares", type=float, default=0.0,
+                        help="also print the overflow summed over squares of this size in um, by each region's corner")
     args = parser.parse_args()
 
     text = open(args.report).read()
@@ -62,6 +64,20 @@ def main():
     write_png(args.image, width, height, rows)
     total = sum(int(entry[0]) for entry in entries)
     print(f"congestion map: {len(entries)} regions, overflow {total}, peak {peak} in one place")
+    for kind in ("Horizontal", "Vertical"):
+        kind_total = sum(int(count) for count in re.findall(
+            rf"violation type: {kind} congestion\n[^\n]*\n\tcomment: [^\n]*overflow:(\d+)", text))
+        print(f"{kind.lower()} overflow {kind_total}")
+    if args.squares > 0:
+        size = args.squares
+        sums = {}
+        for count, x0, y0, _, _ in entries:
+            key = (int(float(x0) // size), int(float(y0) // size))
+            sums[key] = sums.get(key, 0) + int(count)
+        columns = range(int(args.die[0] // size) + 1)
+        print("y from \\ x from " + " ".join(f"{int(column * size):5d}" for column in columns))
+        for row in reversed(range(int(args.die[1] // size) + 1)):
+            print(f"{int(row * size):15d} " + " ".join(f"{sums.get((column, row), 0):5d}" for column in columns))
 
 
 if __name__ == "__main__":
