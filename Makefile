@@ -107,13 +107,13 @@ $(BUILD)/scan_order.odb: $(BUILD)/cts.odb $(call hashed,flow/scan_order.tcl $(FU
 	$(call openroad_stage,flow/scan_order.tcl,scan_order,CORNERS=FF)
 	@grep -E "^(before|after):|without a load" $(BUILD)/logs/scan_order.log
 
-# The repair after the tree sees SS and FF together for hold; the one after global routing sees SS.
+# The repairs after the tree and after global routing see SS and FF together for hold.
 $(BUILD)/cts_repair.odb: $(BUILD)/scan_order.odb $(call hashed,flow/cts_repair.tcl $(FUNC_SDC)) $(flow_common)
 	$(call openroad_stage,flow/cts_repair.tcl,cts_repair,CORNERS="SS FF")
 	@grep -E "^(wns|tns|worst slack|Design area)" $(BUILD)/logs/cts_repair.log
 
 $(BUILD)/global_route.odb: $(BUILD)/cts_repair.odb $(call hashed,flow/global_route.tcl $(FUNC_SDC)) $(flow_common)
-	$(call openroad_stage,flow/global_route.tcl,global_route,CORNERS=SS)
+	$(call openroad_stage,flow/global_route.tcl,global_route,CORNERS="SS FF")
 	@grep -E "^(wns|tns|worst slack|Design area)|Total overflow|GRT-0096" $(BUILD)/logs/global_route.log | tail -n 6
 
 $(BUILD)/routed.odb: $(BUILD)/global_route.odb $(call hashed,flow/detail_route.tcl) $(flow_common)
