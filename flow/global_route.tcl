@@ -44,7 +44,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "non-default rules taken off $rules_removed nets"
-set_routing_layers -signal $signal_layers -clock $signal_layers
+# Clock nets are routed on M4 to M7. The tree was built and its hold repaired for wires on M5, and with
+# M2 to M7 open to them the router put clock wires low and around the congestion: on run 09's database a
+# leaf net read 55 fF and a clock gate 84 ps at FF, and hold fell to -153 ps at FF.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
