@@ -59,20 +59,11 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# hold on routing parasitics
-# Wires that global routing detours change the tree's arrivals, and run 09 read -131.6 ps of hold at SS
-# after global routing against +8.55 ps after the repair on placement parasitics. Hold is repaired again
-# at every corner loaded, the new buffers are placed and routed incrementally, and setup may worsen, as
-# in the repair after the tree. The scan enable is left free, as there.
-unset_case_analysis [get_ports {scan_en scan_in[*]}]
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
-global_connect
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_global_route_incremental.rpt
-set_case_analysis 0 [get_ports {scan_en scan_in[*]}]
-estimate_parasitics -global_routing
+# Hold is not repaired here. Run 10 read -109.4 ps of hold at SS and FF after global routing against
+# +7.48 ps after the repair on placement parasitics, as the tree's balance moved with the routed wires.
+# A repair at both corners between global_route -start_incremental and -end_incremental had not
+# finished its 2,479 endpoints after 45 minutes on one thread (run 10, with this stage's routing), so
+# hold after routing stays open until the tree holds its balance on routing parasitics.
 
 # ASAP7's technology LEF has no antenna rules and the kit no diode cell, so antennas are only checked.
 check_antennas -report_file $reports/antenna_global_route.rpt

@@ -5,8 +5,8 @@ Every run of the flow that decided something, in order. Setup figures are at
 SS with 5% OCV (10% on the macros) and 30 ps of setup uncertainty on ``clk``,
 with ideal clocks and parasitics estimated from placement up to run 07. Run
 08 is the first with a clock tree, hold repair and global routing; its figures
-are on global-routing parasitics at SS. No run has a routed database yet, so
-DRC counts do not exist.
+are on global-routing parasitics at SS, as are those of run 09. Later runs give
+the stage reached and the parasitics of each figure.
 
 .. list-table::
    :header-rows: 1
@@ -102,5 +102,16 @@ DRC counts do not exist.
      - 69,821
      - not routed
      - 16,884
+   * - 09
+     - 4b5ff98 (frozen), flow of ec7cf81
+     - global route (part C); detailed route stopped on off-track macro
+       pins
+     - -335.2 ps
+     - -257.6 ns
+     - not judged
+     - -131.6 ps at SS after 2,522 hold buffers
+     - 29,282
+     - not routed
+     - 15,982
 
 CI runs ``make ci`` on every landing; its last run is given in the README.
