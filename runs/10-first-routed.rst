@@ -88,3 +88,55 @@ after 45 minutes on 2,479 endpoints (clocks on M4 to M7), each on one thread.
 The flow's global-routing stage therefore leaves hold as it finds it, and
 detailed routing was started on the database routed with the clocks on M4 to
 M7 and no repair (``build/run10n``, ``flow/global_route.tcl`` as committed).
+
+Clock tree
+----------
+
+The flow's clock report on the database after hold repair (placement
+parasitics, ``scripts/clock_report.tcl``), mean of early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - register sinks (11,552)
+     - mean
+     - macros
+     - ``reg_clk``
+   * - SS
+     - 336.3 to 417.8 ps (81.5 ps)
+     - 375.6 ps
+     - 316.7 to 383.1 ps
+     - 69.1 to 70.4 ps
+   * - FF
+     - 202.6 to 266.1 ps (63.5 ps)
+     - 228.1 ps
+     - 191.4 to 242.0 ps
+     - 42.5 to 43.8 ps
+
+Detailed routing
+----------------
+
+``flow/detail_route.tcl`` (five rounds) with 12 threads on
+``build/run10n/global_route.odb``. No pin lacked a path this time. An earlier
+start with twelve rounds was stopped in its first round, since twelve rounds
+would not have ended within the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - wall time
+     - violations after it
+   * - 0
+     - 16 min 47 s
+     - 117,652
+   * - 1
+     - 20 min 26 s
+     - 74,649
+   * - 2
+     - 17 min 57 s
+     - 74,974
+   * - 3
+     - about 40 min
+     - 53,990
