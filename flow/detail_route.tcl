@@ -4,7 +4,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # The router's search is bounded to five rounds, so that a run that does not converge still leaves a
 # routed database and its markers within the session; what remains is reported and judged by sign-off.
-# In run 10 the five rounds took about 1 h 45 min with 12 threads and left tens of thousands of violations.
+# In run 10 the bound gave six rounds, 2 h 56 min with 12 threads, and left 48,085 violations.
 detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -droute_end_iter 5 -verbose 1
 check_antennas -report_file $reports/antenna_routed.rpt
 

@@ -138,5 +138,154 @@ would not have ended within the session.
      - 17 min 57 s
      - 74,974
    * - 3
-     - about 40 min
+     - 42 min 59 s
      - 53,990
+   * - 4
+     - 40 min 54 s
+     - 49,718
+   * - 5
+     - 37 min 23 s
+     - 48,085
+
+The bound of five gave six rounds (0 to 5), 2 h 56 min in all, peak memory
+33.8 GB. The count fell by less than a tenth over the last three rounds, so the
+router was not converging. Its last table, by kind and layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1140      0   1038      0    876      0    323      0
+   EOL                  0   1037      0   1120      0    792      0    506      0    195      0     74
+   Metal Spacing       36    886      0   1418      0    842      0    539      0    378      0     80
+   Short                0   5201    720   3618     75   3226    119   1232     98   3309     46    156
+   eolKeepOut           0   4344      0   3944      0   5086      0   2973      0   2255      0    216
+
+The routed picture (``doc/routed.png``, ``scripts/layout_image.py
+build/run10n/final.def doc/routed.png --routing``) shows wires of the router
+inside the notch next to the inner corner, where global routing had put
+overflow: the notch's obstruction was not kept by detailed routing there.
+
+Fill, GDS, extraction and views
+-------------------------------
+
+Run by hand on ``build/run10n`` with the committed scripts, and the results
+copied into ``build/rop_slice`` for sign-off: ``flow/final.tcl`` (fill of both
+Vts, supply check passed: both grids whole), ``scripts/stream_gds.py``
+(1,746,257 instances of 173 cells), ``flow/extract.tcl`` (84,562 nets) and
+``flow/views.tcl`` once for each of SS, TT and FF and once for the shift mode,
+each in a session of its own. The views are the GDS, LEF, Liberty for SS, TT
+and FF, netlist, SPEF and the two SDCs.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rop_slice.toml -j 13 --record`` on ``build/rop_slice``
+(``final.odb`` and ``final.gds`` of this run), 24 minutes. Verdict **SIGNOFF
+FAIL**: 22 groups passed (lock, rebuilt, size, structure, placement, design,
+grid, crossings, equiv, bench, coverage, macros, parasitics, corners, power,
+gatesim, rtl, mutants, sdc, constrained, exceptions, goals); routing, ir, drc,
+lvs, slack, clocks and electrical failed; frozen, antenna, levels, faults and
+record had nothing to judge. Its figures are in ``runs/signoff.csv``, the
+worst path of each mode, corner and check in ``runs/10/``
+(``scripts/report_excerpts.py``), and the router's congestion by squares in
+``runs/10/congestion_global_route.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - setup misses
+     - hold WNS
+     - hold misses
+   * - func
+     - SS
+     - -348.9 ps
+     - 2,626, -325.2 ns in all
+     - -139.3 ps
+     - 879, -25.8 ns
+   * - func
+     - TT
+     - -38.7 ps
+     - 424, -5.1 ns
+     - -146.5 ps
+     - 1,122, -36.6 ns
+   * - func
+     - FF
+     - +66.2 ps
+     - 0
+     - -148.3 ps
+     - 1,896, -59.9 ns
+   * - shift
+     - SS
+     - +383.4 ps
+     - 0
+     - -139.3 ps
+     - 885, -26.1 ns
+   * - shift
+     - TT
+     - +567.9 ps
+     - 0
+     - -146.5 ps
+     - 1,127, -36.8 ns
+   * - shift
+     - FF
+     - +674.0 ps
+     - 0
+     - -148.3 ps
+     - 1,901, -60.1 ns
+
+Output hold at FF misses by 3.6 ps on 12 L2 address outputs. The worst setup
+path runs from the core reset's synchronizer to the L2 buffer's clock-gate
+enable; the worst hold path lies inside the intake (``split_block`` to
+``entry_addr``). The other failures:
+
+- routing: 37,803 router violations by sign-off's count (720 V2 cut shorts
+  among them);
+- drc: 1,606 markers in the sampled windows (M4.S.2 554, M5.S.2 277, M4.AUX.3
+  168, M4.S.1 112 and others), all near x = 140 to 160 um;
+- lvs: 180 shorts, one of them VDD to VSS; opens, ports and wells pass;
+- clocks: port-register skew 171.4 ps at SS (limit 50 ps), clock slew 255 ps
+  at 170 pins (limit 60 ps);
+- electrical: slew over its limit at 1,739 pins at SS, worst 890 ps on the
+  clock gates' SE pins (the scan enable's net), and three outputs over their
+  capacitance;
+- ir: static drop 3.36% on VDD and 6.86% (48.0 mV) on VSS at full load against
+  2.4%, worst at the pool macros at x = 201.8 and 246.9 um.
+
+Power at full load (the workload run, TT): 50.65 mW, of which 34.36 mW are the
+macros (estimate: the macros' Liberty without internal power plus the
+specification's fixed macro power), 6.54 mW clock and 1.44 mW leakage.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - netlist
+     - result
+   * - scan shift (``make scan-sim``)
+     - after global routing (the final one without fill)
+     - pass: 16 chains, 11,639 flops, 2,361 shift cycles
+   * - four states after reset (``make xcheck``)
+     - as above
+     - pass: 1,000 ``clk`` cycles, no unknown control output
+   * - SRAM enables (``make sram-enables``)
+     - frozen RTL
+     - pass: 0 violations in the partial and idle runs
+   * - power ratios (``make power-ratios``)
+     - after global routing, pin loads only
+     - fail: 14.52, 7.95 and 2.63 mW of cells; idle 18.1%, partial 54.8%
+   * - power ratios
+     - final, with the extracted SPEF
+     - fail: 19.35, 11.54 and 3.62 mW of cells; idle 18.7%, partial 59.6%
+   * - floorplan and scan targets (``make check-floorplan``, in CI)
+     - CI's placement of d28176b
+     - pass, macro pins on the M4 tracks among them
+
+Not run on this run: ``make signoff`` as one command, and the design-figures
+script on ``final.odb`` (sign-off's figures give placed cells and
+utilization instead).

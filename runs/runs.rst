@@ -113,5 +113,15 @@ the stage reached and the parasitics of each figure.
      - 29,282
      - not routed
      - 15,982
+   * - 10
+     - 4b5ff98 (frozen), flow of abf3b2c and d28176b
+     - routed, filled, GDS and views; whole sign-off run (FAIL)
+     - -348.9 ps (SS, extracted)
+     - -325.2 ns
+     - +383.4 ps
+     - -148.3 ps at FF, 1,896 endpoints
+     - 9,223
+     - 48,085 router violations; 1,606 DRC markers
+     - 12,039 of cells, 3,850 of macros
 
 CI runs ``make ci`` on every landing; its last run is given in the README.
