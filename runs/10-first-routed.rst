@@ -286,6 +286,10 @@ Own checks
      - CI's placement of d28176b
      - pass, macro pins on the M4 tracks among them
 
-Not run on this run: ``make signoff`` as one command, and the design-figures
-script on ``final.odb`` (sign-off's figures give placed cells and
-utilization instead).
+   * - utilization and SLVT share (``scripts/design_figures.tcl`` on
+       ``build/run10n/final.odb``)
+     - final
+     - pass: 84,392 cells, 12,038.6 um2; L core 64.2% used (cells, taps and
+       macros); SLVT 1,780 cells, 2.1% (at most 25%)
+
+Not run on this run: ``make signoff`` as one command.

@@ -41,7 +41,8 @@ worst paths in `runs/10/`).
 | synthesized cells | 150,000 at most (sign-off ceiling) | 71,337 | sign-off, run 10 |
 | placed instances | about 50,000 (estimate) | 84,392 | sign-off, run 10 |
 | outline | L, 2:1 box, notch 40% by 50% | 251.64 by 125.82 um (31,661.3 um2), notch 100.66 by 62.91 um | sign-off, run 10 |
-| utilization | 54% of the L core at the start | 53.7% at synthesis | run 10 floorplan |
+| utilization | 54% of the L core at the start | 53.7% at synthesis, 64.2% routed | run 10, own design figures |
+| SLVT share | 25% of instances at most | 2.1% | run 10, own design figures on the final database |
 | global routing | no overflow | 9,223 overflows (run 08: 69,821) | run 10 |
 | detailed routing | no violation | 48,085 after six rounds (sign-off counts 37,803) | run 10 |
 | DRC | no marker | 1,606 markers in the sampled windows | sign-off, run 10 |
