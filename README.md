@@ -128,7 +128,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (as
 | `make clock-report`, `make design-figures CHECK_DB=final.odb` | clock arrival at every sink and the gates' distance to their loads; utilization of the L and the SLVT share |
 | `make model` | both protocol models |
 
-`.ci/run` calls `make ci`, which passed in 1,019 s on a clean clone of
-commit d28176b with an empty HOME and environment. A stage of the flow is
+`.ci/run` calls `make ci`, which passed in 949 s on a clean clone of commit
+759e7ea with an empty HOME and environment. A stage of the flow is
 redone when the content of one of its inputs changes, and each stage writes
 its own database under `build/rop_slice`.
