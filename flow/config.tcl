@@ -75,8 +75,10 @@ set macro_halo 2.0
 # first L2 pin.
 set staging_raise 12.42
 set l2_edge_gap 1.0
-# The cache row's first macros (mask, plane 0 and plane 1) start next to the L2 pins; the rest are flush east.
-set cache_row_split 5
+# cache row, as macro, orientation and gap after it in um
+set cache_row_west {mask R0 0 plane0_lo MY 18 plane0_hi R0 0 plane1_lo MY 14 plane1_hi MY 0}
+set cache_row_east {pool2_lo R0 0 pool2_hi MY 18 pool3_lo R0 0 pool3_hi MY 0}
+set cache_row_east_strip 14.0
 
 # power grid
 set bump_pitch 50.0

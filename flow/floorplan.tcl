@@ -80,12 +80,8 @@ proc find_macro {pattern} {
   return [lindex $found 0]
 }
 set staging [find_macro *u_staging.*]
-set row [list [find_macro *u_mask.*]]
-foreach plane {plane0 plane1 pool2 pool3} {
-  lappend row [find_macro *u_${plane}_lo.*] [find_macro *u_${plane}_hi.*]
-}
-if {[llength $macros] != [llength $row] + 1} {
-  error "[llength $macros] macros, expected [expr {[llength $row] + 1}]"
+if {[llength $macros] != 10} {
+  error "[llength $macros] macros, expected 10"
 }
 
 # staging buffer
@@ -117,48 +113,47 @@ place_macro -macro_name [$staging getName] -location [list $staging_x $staging_y
 set staging_top [expr {$staging_y + double([[$staging getMaster] getHeight]) / $dbu}]
 
 # cache row
-# R0 puts a macro's pins on its west edge. The mask faces west, and each plane follows as a pair, _lo in
-# MY and _hi in R0, whose pin edges face one common channel; the backs of neighbouring macros abut.
-# The row is flush with the south edge and falls into two groups. The mask and planes 0 and 1 start one
-# channel east of the L2 pins, so that they lie under the short arm and their buses turn north without
-# passing the inner corner. The pool pairs, read only for blocks with three or more planes, are flush
-# with the east edge, so that no logic lies east of them. Run 08, with the whole row flush east, and a
-# trial with the whole row next to the L2 pins, both overflowed in global routing: the first around the
-# inner corner, the second over the pool macros, where only M6 runs horizontally, for the logic that
-# the placer put east of them. Each macro starts on a whole site, so the rows beside it end cleanly.
+# The row is flush with the south edge in two groups, each a list of macro, orientation and the gap after
+# it (config.tcl). R0 puts a macro's pins on its west edge and MY on its east edge, so back-to-back pairs
+# show pins on both sides. The west group starts one channel east of the L2 pins and lies under the short
+# arm, so that its buses turn north without passing the inner corner. The pool group ends one strip short
+# of the east edge. In run 11 the last macro of each group turned its back to the open long arm between
+# the groups, and the logic that the placer put there reached the pins over the macros, where only M6 runs
+# horizontally (the plane 1 channel's overflow). Every group end now shows pins to open core.
+# Each macro starts on a whole site, so the rows beside it end cleanly.
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
-proc group_offsets {insts first_index} {
-  global site_width dbu macro_channel
-  set offsets {}
+proc group_layout {plan} {
+  global site_width dbu
+  set placed {}
   set offset 0.0
-  set index $first_index
-  foreach inst $insts {
-    lappend offsets $offset
+  foreach {name orientation gap} $plan {
+    set inst [find_macro *u_${name}.*]
+    lappend placed $inst $orientation $offset
     set macro_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-    set offset [expr {ceil(($offset + $macro_width + ($index % 2 ? $macro_channel : 0)) / $site_width - 1e-6) * $site_width}]
-    incr index
+    set end [expr {$offset + $macro_width}]
+    set offset [expr {ceil(($end + $gap) / $site_width - 1e-6) * $site_width}]
   }
-  return [list $offsets [expr {[lindex $offsets end] + $macro_width}]]
+  return [list $placed $end]
 }
-set west_group [lrange $row 0 [expr {$cache_row_split - 1}]]
-set east_group [lrange $row $cache_row_split end]
-lassign [group_offsets $west_group 0] west_offsets west_width
-lassign [group_offsets $east_group $cache_row_split] east_offsets east_width
+lassign [group_layout $cache_row_west] west_placed west_width
+lassign [group_layout $cache_row_east] east_placed east_width
+if {[llength $west_placed] + [llength $east_placed] != 3 * ([llength $macros] - 1)} {
+  error "the cache row plan names [expr {([llength $west_placed] + [llength $east_placed]) / 3}] macros, expected [expr {[llength $macros] - 1}]"
+}
 set l2_count [llength [port_names l2_*]]
 set l2_start [expr {$m + $l2_edge_gap}]
 set cache_row_x [expr {ceil(($l2_start + $l2_count * $pin_step + $macro_channel) / $site_width - 1e-6) * $site_width}]
-set east_group_x [expr {$m + floor(($width - 2 * $m - $east_width) / $site_width + 1e-6) * $site_width}]
+set east_group_x [expr {$m + floor(($width - 2 * $m - $east_width - $cache_row_east_strip) / $site_width + 1e-6) * $site_width}]
 if {$cache_row_x + $west_width + $macro_channel > $east_group_x} {
   error [format "the cache row's west group ends at %.1f um, too near the pool group at %.1f um" \
     [expr {$cache_row_x + $west_width}] $east_group_x]
 }
 set row_foot [macro_foot $m]
-set index 0
-foreach inst [concat $west_group $east_group] \
-    x [concat [lmap o $west_offsets {expr {$cache_row_x + $o}}] [lmap o $east_offsets {expr {$east_group_x + $o}}]] {
-  set orientation [expr {$index % 2 ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list $x $row_foot] -orientation $orientation -exact
-  incr index
+foreach {placed group_x} [list $west_placed $cache_row_x $east_placed $east_group_x] {
+  foreach {inst orientation offset} $placed {
+    place_macro -macro_name [$inst getName] -location [list [expr {$group_x + $offset}] $row_foot] \
+      -orientation $orientation -exact
+  }
 }
 puts [format "cache macros at y %.3f from x %.3f to %.3f and from %.3f to %.3f um, staging buffer from y %.3f to %.3f um" \
   $row_foot $cache_row_x [expr {$cache_row_x + $west_width}] $east_group_x [expr {$east_group_x + $east_width}] \
