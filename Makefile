@@ -44,7 +44,7 @@ define openroad_stage
 endef
 
 .PHONY: synth floorplan pdn scan global_place scan_stitch repair place timing image check-floorplan \
-	ci ci-place design-figures macro-libs cts scan_order cts_repair global_route route final gds views clock-report signoff
+	ci ci-place design-figures macro-libs cts scan_order cts_repair global_route route eco final gds views clock-report signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -61,6 +61,7 @@ scan_order: $(BUILD)/scan_order.odb
 cts_repair: $(BUILD)/cts_repair.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 clock-report: $(BUILD)/reports/clock_SS.txt $(BUILD)/reports/clock_FF.txt
@@ -120,7 +121,13 @@ $(BUILD)/routed.odb: $(BUILD)/global_route.odb $(call hashed,flow/detail_route.t
 	$(call openroad_stage,flow/detail_route.tcl,detail_route)
 	@grep -E "Total number of violations|DRT-0199" $(BUILD)/logs/detail_route.log | tail -n 1
 
-$(BUILD)/final.odb: $(BUILD)/routed.odb $(call hashed,flow/final.tcl) $(flow_common)
+# The ECO after detailed routing repairs slew, setup and hold on the extracted wires and reroutes the
+# nets that it touched.
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(call hashed,flow/eco.tcl flow/port_hold.tcl flow/repair_steps.tcl $(FUNC_SDC)) $(flow_common)
+	$(call openroad_stage,flow/eco.tcl,eco,CORNERS="SS FF")
+	@grep -E "^(wns|tns|worst slack)|^eco:|Total number of violations" $(BUILD)/logs/eco.log | tail -n 6
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(call hashed,flow/final.tcl) $(flow_common)
 	$(call openroad_stage,flow/final.tcl,final)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call hashed,scripts/stream_gds.py)

@@ -101,3 +101,5 @@ set routing_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
 set slvt_share_max 0.25
 set setup_margin_ps 0
 set hold_margin_ps 10
+# detailed routing rounds of the ECO after routing
+set eco_route_rounds 1

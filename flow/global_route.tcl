@@ -75,17 +75,11 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
 puts "repair_design and reroute: [expr {[clock seconds] - $start}] s"
 
-# setup, hold, setup
-# As in the repair after the tree, and bounded the same way, because every move re-times both corners
-# and reroutes its nets. A hold repair here that guarded setup had not ended after 45 minutes (run 10).
+# setup
+# Bounded as in the repair after the tree, because every move re-times both corners and reroutes its
+# nets. Hold is left to the ECO after detailed routing, on extracted wires: a hold repair here had not
+# ended after 45 minutes (run 10), nor after 43 minutes with eight threads (run 11).
 estimate_parasitics -global_routing
-repair_setup
-set start [clock seconds]
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
-puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
-report_wns
-report_tns
-report_worst_slack -min
 repair_setup
 global_connect
 global_route -start_incremental
