@@ -76,9 +76,9 @@ set macro_halo 2.0
 set staging_raise 12.42
 set l2_edge_gap 1.0
 # cache row, as macro, orientation and gap after it in um
-set cache_row_west {mask R0 0 plane0_lo MY 18 plane0_hi R0 0 plane1_lo MY 14 plane1_hi MY 0}
-set cache_row_east {pool2_lo R0 0 pool2_hi MY 18 pool3_lo R0 0 pool3_hi MY 0}
-set cache_row_east_strip 14.0
+set cache_row_west {mask R0 0 plane0_lo MY 14 plane0_hi R0 0 plane1_lo MY 14 plane1_hi R0 0}
+set cache_row_east {pool2_lo MY 14 pool2_hi R0 0 pool3_lo MY 14 pool3_hi R0 0}
+set cache_row_east_strip 0.0
 
 # power grid
 set bump_pitch 50.0
