@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
+# --record writes the figures of a whole run to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 THREADS ?= 4
 BUILD ?= build/rop_slice
 CI_BUILD ?= build/rop_slice_ci
@@ -151,7 +153,7 @@ macro-libs: $(call hashed,scripts/macro_liberty.py)
 signoff:
 	@$(MAKE) --no-print-directory gds views clock-report macro-libs $(BUILD)/reports/routed.png
 	@status=0; \
-	$(SIGNOFF) run signoff/rop_slice.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/rop_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in scan-sim xcheck power-ratios sram-enables ir-margin; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

@@ -101,5 +101,6 @@ set routing_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
 set slvt_share_max 0.25
 set setup_margin_ps 0
 set hold_margin_ps 10
-# detailed routing rounds of the ECO after routing
-set eco_route_rounds 1
+# The ECO's detailed routing takes one round, since its first round works over the whole block as the
+# routing stage's does (about 80 minutes at four threads on run 11's database).
+set eco_route_last_round 0

@@ -91,9 +91,8 @@ dict for {name net} $nets {
 puts "eco: [llength $changed] cells added or changed, wires of $destroyed nets taken up"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
-# The router's rounds are bounded as in the routing stage.
 set start [clock seconds]
-detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -droute_end_iter $eco_route_rounds -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -droute_end_iter $eco_route_last_round -verbose 1
 puts "detailed_route: [expr {[clock seconds] - $start}] s"
 check_antennas -report_file $reports/antenna_eco.rpt
 

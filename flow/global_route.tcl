@@ -64,22 +64,14 @@ report_tns
 report_worst_slack -min
 report_electrical global_route
 
-# electrical on routing parasitics
-# Extraction after detailed routing read slews well above those on routing parasitics (run 10: 1,739
-# pins over the limit at sign-off against 845 here), so slew and capacitance are repaired with a margin.
-set start [clock seconds]
-repair_design -slew_margin 20 -cap_margin 10
-global_connect
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
-puts "repair_design and reroute: [expr {[clock seconds] - $start}] s"
+# Slew and capacitance are repaired in the ECO after detailed routing, on extracted wires. Repaired here
+# on routing parasitics (run 11), they took 15 minutes, and the reroute of the 782 new buffers cost
+# 93 ps of setup.
 
 # setup
 # Bounded as in the repair after the tree, because every move re-times both corners and reroutes its
 # nets. Hold is left to the ECO after detailed routing, on extracted wires: a hold repair here had not
 # ended after 45 minutes (run 10), nor after 43 minutes with eight threads (run 11).
-estimate_parasitics -global_routing
 repair_setup
 global_connect
 global_route -start_incremental
