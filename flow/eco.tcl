@@ -31,11 +31,16 @@ report_worst_slack -min
 report_electrical eco_before
 
 # Only the cells that the repairs add or resize may move when the placement is legalized, and only the
-# nets on their pins are routed again.
+# nets on their pins are routed again. A swap between LVT and SLVT keeps the footprint and the pins, so
+# a cell is compared by its master's name without the threshold voltage.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {} name
+  return [list {*}[$inst getLocation] $name]
+}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [footprint $inst]
 }
 global_route -start_incremental
 
@@ -54,7 +59,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
