@@ -135,6 +135,15 @@ A channel carries the escapes of two macros' pins, about 280 nets, and the
 hold buffers of their inputs. Run 10's channels of 10 um overflowed in global
 routing at the plane 1 pair, and the channels are 14 um from run 11 on.
 
+The flow takes the row as a plan in ``flow/config.tcl``: each group lists its
+macros with their orientation and the gap after each. Two other plans were
+judged by global routing right after global placement (run 12 record). With
+the end of each group turned to face the open long arm and channels of 18 um,
+global routing left 43,972 overflows, and with the macros spread as five
+islands over the whole long arm, 56,733, against 36,990 for the arrangement
+above. The overflow stayed at the inner corner and in the column of the long
+arm just west of it in every plan, so the arrangement above is kept.
+
 Every macro's signal pins lie on M4 at 0.012 um plus a multiple of 0.048 um
 above its origin, which is the kit's M4 track pattern, so each macro stands on
 a row boundary that is a multiple of 0.048 um: the cache macros at y = 2.16 um
