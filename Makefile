@@ -124,12 +124,13 @@ $(BUILD)/routed.odb: $(BUILD)/global_route.odb $(call hashed,flow/detail_route.t
 	@grep -E "Total number of violations|DRT-0199" $(BUILD)/logs/detail_route.log | tail -n 1
 
 # The ECO after detailed routing repairs slew, setup and hold on the extracted wires and reroutes the
-# nets that it touched.
+# nets that it touched. It is not yet part of the path to GDS: in run 12 its one round of detailed
+# routing ended with 7,868,160 violations and DRT-0206 (run 12 record).
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(call hashed,flow/eco.tcl flow/port_hold.tcl flow/repair_steps.tcl $(FUNC_SDC)) $(flow_common)
 	$(call openroad_stage,flow/eco.tcl,eco,CORNERS="SS FF")
 	@grep -E "^(wns|tns|worst slack)|^eco:|Total number of violations" $(BUILD)/logs/eco.log | tail -n 6
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(call hashed,flow/final.tcl) $(flow_common)
+$(BUILD)/final.odb: $(BUILD)/routed.odb $(call hashed,flow/final.tcl) $(flow_common)
 	$(call openroad_stage,flow/final.tcl,final)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call hashed,scripts/stream_gds.py)

@@ -370,3 +370,14 @@ including two older cases of the register port and the intake.
      - the flow times every clocked output with -25 ps of minimum output
        delay, so that hold repair leaves that margin; sign-off keeps the
        specification's budget
+   * - C13
+     - Hold repair on global-routing parasitics did not end in 45 minutes
+       (run 10) nor in 43 minutes with eight threads (run 11), and run 11
+       went to sign-off without it (-69.3 ps at FF on the staging buffer's
+       write data, whose clock arrives 79 ps after that of the launching
+       flops at FF).
+     - the ECO stage on run 11's routed database: extracted figures equal
+       to sign-off's before its repairs, hold +5.6 ps after them
+     - changed: hold, slew and a second setup repair move to the ECO stage
+       after detailed routing (``flow/eco.tcl``), on extracted wires; for
+       the routed result see the run 12 record
