@@ -378,6 +378,7 @@ including two older cases of the register port and the intake.
        flops at FF).
      - the ECO stage on run 11's routed database: extracted figures equal
        to sign-off's before its repairs, hold +5.6 ps after them
-     - changed: hold, slew and a second setup repair move to the ECO stage
-       after detailed routing (``flow/eco.tcl``), on extracted wires; for
-       the routed result see the run 12 record
+     - open: global routing no longer repairs hold, and the ECO stage
+       (``flow/eco.tcl``) repairs slew, setup and hold on extracted wires
+       (run 12: hold +4.6 ps before rerouting), but its detailed routing
+       failed (run 12 record), so it is not yet on the path to GDS

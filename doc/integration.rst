@@ -4,10 +4,15 @@ Integration notes
 ``rop_slice`` is delivered as a hard block for the partition that it shares
 with the depth unit. It abuts the depth unit along the notch, talks to the L2
 through the partition crossbar, and takes its supply from the bumps directly
-above it. This chapter gives what chip integration needs. Figures marked
-"run 11" come from its reports (run 11 record). The
-others come from the committed documents and from run 10 (the run records),
-as named.
+above it. This chapter gives what chip integration needs. Release 1.0 is
+run 12 (run 12 record), which has run 11's outline, pins, grid and bump map.
+Figures marked "run 11" come from its reports (run 11 record) and were not
+all measured again on run 12. Run 12's own are its sign-off figures: clock
+insertion (mean arrival at SS on placement parasitics) 315.0 ps for ``clk``
+and 80.5 ps for ``reg_clk``, full-load power 59.00 mW at TT, static drop at
+full load 1.51% on VDD and 1.22% on VSS, and at 1.25 times full load 2.94%
+and 2.44%. The others come from the committed documents and from run 10 (the
+run records), as named.
 
 Outline and notch
 -----------------
@@ -37,8 +42,9 @@ inside that box where the notch lies. The slice offers no feedthrough, and no
 wire of the slice may lie in the notch. Run 10's detailed routing left wires
 inside the notch at the inner corner (run 10 record), so run 10's layout cannot
 abut the depth unit as it is. Run 11's routing also left wires in the notch
-at the inner corner (floorplan check on its final database), so neither
-layout can abut the depth unit as it is.
+at the inner corner (floorplan check on its final database), and so did run
+12, release 1.0 (four nets), so no layout yet can abut the depth unit as it
+is.
 
 Pins
 ----

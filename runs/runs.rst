@@ -134,6 +134,15 @@ the stage reached and the parasitics of each figure.
      - 29,844 (trial 11a: 86,590; trial 11b: 24,616)
      - 74,752 router violations; 6,080 DRC markers
      - 14,463 of cells, 3,850 of macros
-
+   * - 12
+     - 946bcdf, flow of ecabedd and 1a7fd44 (release 1.0)
+     - ``make signoff``: routed (three rounds), ECO stage failed, filled, GDS and views; whole sign-off run (OPEN)
+     - -588.4 ps (SS, extracted)
+     - -711.8 ns
+     - +378.1 ps
+     - -55.1 ps at FF, 604 endpoints
+     - 30,484 (trials 12a: 43,972; 12b: 56,733; 12c: 52,125 at placement)
+     - 76,083 router violations; 4,702 DRC markers
+     - 14,276.6 of cells
 
 CI runs ``make ci`` on every landing; its last run is given in the README.

@@ -11,64 +11,66 @@ unit's notch.
 
 ![routed rop_slice](doc/routed.png)
 
-The picture is run 11's routed layout (RTL of the second freeze, commit
-946bcdf): the staging buffer on the west edge, the mask and planes 0 and 1
-next to the L2 pins, the pool pairs at the east edge, and the notch at the
-northeast corner.
+The picture is run 12's routed layout, release 1.0 (RTL of the second
+freeze, commit 946bcdf): the staging buffer on the west edge, the mask and
+planes 0 and 1 next to the L2 pins, the pool pairs at the east edge, and the
+notch at the northeast corner, into which the router left wires at the inner
+corner.
 
-The block is **not signed off**. Run 11 took the RTL of the second freeze (four
-blend lanes, per-unit reset copies) to a routed, filled GDS with its views,
-and the whole sign-off run on it ended **SIGNOFF FAIL**: 23 check groups
-pass, IR drop and the run record among them, and routing, DRC, LVS, slack,
-clocks and electrical are open, each listed in `signoff/pending` with
-its cause. Global routing still overflows (29,844), so detailed routing did
-not converge (74,752 violations after three rounds), and the setup miss
-grew with the detours. Release 1.0 has not been made: its own `make signoff`
-run from a clean checkout has not been run.
+The block is **not signed off**. Release 1.0 is tag `v1.0` on commit
+1a7fd44, whose own `make signoff THREADS=14 SIGNOFF_FLAGS=--record` built
+the database and ran the whole sign-off. That run began on a clean clone at
+commit ecabedd, stopped in the new ECO stage after detailed routing, and was
+resumed at 1a7fd44, which takes the ECO out of the path to GDS; make did not
+redo the stages up to detailed routing, whose inputs are the same at both
+commits (run 12 record). It ended **SIGNOFF OPEN** (not signed off): 23
+check groups pass, and routing, DRC, LVS, slack, clocks and electrical are
+open, each in `signoff/pending` with its cause. Global routing still
+overflows (30,484) at the inner corner and in the plane 1 channel, so
+detailed routing does not converge, and the setup and slew misses grow with
+the detours. Run 11 (by hand, with slew repaired after global routing) had
+better setup (-496.5 ps) and slew (762 pins) than the release; run 12 has
+better hold and is the one database built by `make signoff`.
 
 ## Targets and results
 
-Figures come from the run named in the last column; the run records are in
-`runs/`. Run 11 used the RTL of the second freeze (commit 946bcdf) and the
-flow of commit 9b218f4 up to the ordered scan chains; the repair after the
-tree and global routing used the scripts of commit 1fb2820, global routing
-without its hold repair, and detailed routing, fill and GDS those of commit
-97edecf, run by hand as its record says. "Sign-off" is the whole
+Figures come from run 12 (release 1.0) unless the last column says
+otherwise; the run records are in `runs/`. "Sign-off" is its whole
 `signoff run signoff/rop_slice.toml --record` on its GDS (figures in
-`runs/signoff.csv`, worst paths in `runs/11/`).
+`runs/signoff.csv`, worst paths in `runs/12/`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| opaque throughput (peak run) | 95% or more | 100% | sign-off, run 11 |
-| blend throughput (workload run), one fragment in each pixel | 95% or more, one quad a cycle | 100%; 512 single-fragment blends in 512 cycles (0 stalls) | sign-off, run 11 |
+| opaque throughput (peak run) | 95% or more | 100% | sign-off, run 12 |
+| blend throughput (workload run), one fragment in each pixel | 95% or more, one quad a cycle | 100%; 512 single-fragment blends in 512 cycles (0 stalls) | sign-off, run 12 |
 | acceptance-to-write latency, no contention | 10 cycles at most | 6 + c, at most 10 for c of 4 or less (RTL assertion) | every bench run on RTL |
-| bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16; 99.45% lines, 98.41% branches; mutants 90%, 85% in control | sign-off, run 11 |
-| gate-level bench, equivalence | pass | 24 of 24; equal to the RTL and to the synthesized netlist | sign-off, run 11 |
-| synthesized cells | 150,000 at most (sign-off ceiling) | 87,145 | sign-off, run 11 |
-| placed instances | four-lane design | 103,073 | sign-off, run 11 |
-| outline | L, 2:1 box, notch 40% by 50%, from 54% | 266.76 by 133.38 um (35,580.4 um2), notch from (160.056, 66.69) | sign-off, run 11 |
-| utilization | 54% of the L core at the start | 53.6% at synthesis, 65.7% routed | run 11, own design figures |
-| SLVT share | 25% of instances at most | 3.2% | run 11, own design figures |
-| global routing | no overflow | 29,844 overflows | run 11 |
-| detailed routing | no violation | 74,752 after three rounds | sign-off, run 11 |
-| DRC | no class beyond a stock block's | 6,080 markers in the sampled windows | sign-off, run 11 |
-| LVS | clean | 766 shorts; opens, ports and wells pass | sign-off, run 11 |
-| setup, func | no negative slack | SS -496.5 ps (4,313 endpoints, TNS -662.1 ns), TT -227.7 ps, FF -70.3 ps | sign-off, run 11 |
-| setup, shift | no negative slack | SS +393.2 ps, TT +571.6 ps, FF +675.0 ps | sign-off, run 11 |
-| hold, func | no negative slack | SS -13.8 ps, TT -42.7 ps, FF -69.3 ps (494 endpoints) | sign-off, run 11 |
-| hold, shift | no negative slack | SS -47.1 ps, TT -42.7 ps, FF -69.3 ps | sign-off, run 11 |
-| clock | port skew 50 ps, slew 60 ps | port skew 103.3 ps at SS, slew 125.8 ps at TT | sign-off, run 11 |
-| clock skew over all `clk` sinks | 50 ps at SS and FF | 145.6 ps at SS, 97.6 ps at FF (placement parasitics) | run 11, own clock report |
-| electrical | no slew, capacitance or fanout miss | 762 pins over the slew limit at SS | sign-off, run 11 |
-| power at full load (workload, TT) | (no limit) | 58.99 mW, of it 34.40 mW macros (estimate) | sign-off, run 11 |
-| static IR drop at full load | 2.4% per rail | VDD 1.50%, VSS 1.22% | sign-off, run 11 |
-| static IR drop at 1.25 times full load | 3% per rail | VDD 2.71%, VSS 2.45% (own power of 73.5 mW at full load, scaled) | run 11, `make ir-margin` |
-| idle power / full load | 15% at most | 16.8% | own power check, run 11 routed netlist and SPEF, SS |
-| partial-load power / full load | 40% at most | 37.6% | as above |
-| SRAM enables in the partial and idle runs | none idle, pool only for 3+ planes | 0 violations, RTL and netlist | own SRAM enable check, run 11 |
-| scan shift through every chain | all 16 chains | pass, 12,012 of 12,012 flops | own scan simulation, run 11 netlist |
-| control outputs after reset (Icarus, four-state) | none unknown | pass | own four-state check, run 11 netlist |
-| notch | no cell, wire or pin | routed wires at the inner corner | own floorplan check, run 11 |
+| bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16; coverage and mutants pass | sign-off, run 12 |
+| gate-level bench, equivalence | pass | 24 of 24; equal to the RTL and to the synthesized netlist | sign-off, run 12 |
+| synthesized cells | 150,000 at most (sign-off ceiling) | 87,145 | sign-off, run 12 |
+| outline | L, 2:1 box, notch 40% by 50%, from 54% | 266.76 by 133.38 um (35,580.4 um2), notch from (160.056, 66.69) | sign-off, run 12 |
+| utilization | 54% of the L core at the start | 53.6% at synthesis, 65.1% routed | run 12, own design figures |
+| placed cells | four-lane design | 102,758 | run 12, own design figures |
+| SLVT share | 25% of instances at most | 3.6% | run 12, own design figures |
+| global routing | no overflow | 30,484 overflows | run 12 |
+| detailed routing | no violation | 76,083 after three rounds | sign-off, run 12 |
+| DRC | no class beyond a stock block's | 4,702 markers of 12 rules in the sampled windows | sign-off, run 12 |
+| LVS | clean | 740 shorts; opens, ports and wells pass | sign-off, run 12 |
+| setup, func | no negative slack | SS -588.4 ps (4,572 endpoints, TNS -711.8 ns), TT -303.2 ps, FF -162.4 ps | sign-off, run 12 |
+| setup, shift | no negative slack | SS +378.1 ps, TT +562.1 ps, FF +666.6 ps | sign-off, run 12 |
+| hold, func | no negative slack | SS -30.2 ps, TT -47.2 ps, FF -55.1 ps (604 endpoints) | sign-off, run 12 |
+| hold, shift | no negative slack | SS -45.0 ps, TT -47.2 ps, FF -55.1 ps | sign-off, run 12 |
+| clock | port skew 50 ps, slew 60 ps | port skew 137.4 ps at SS, slew 220.8 ps at TT (46 pins) | sign-off, run 12 |
+| clock skew over all `clk` sinks | 50 ps at SS and FF | 134.0 ps at SS, 87.4 ps at FF (placement parasitics) | run 12, own clock report |
+| electrical | no slew, capacitance or fanout miss | 1,725 pins over the slew limit at SS, worst 1,026 ps | sign-off, run 12 |
+| power at full load (workload, TT) | (no limit) | 59.00 mW (estimate, with the macros) | sign-off, run 12 |
+| static IR drop at full load | 2.4% per rail | VDD 1.51%, VSS 1.22% | sign-off, run 12 |
+| static IR drop at 1.25 times full load | 3% per rail | VDD 2.94%, VSS 2.44% (own power of 73.4 mW at full load, scaled) | run 12, `make ir-margin` |
+| idle power / full load | 15% at most | 16.8% | own power check, run 12 routed netlist and SPEF, SS |
+| partial-load power / full load | 40% at most | 37.4% | as above |
+| SRAM enables in the partial and idle runs | none idle, pool only for 3+ planes | 0 violations, RTL and netlist | own SRAM enable check, run 12 |
+| scan shift through every chain | all 16 chains | pass, 12,012 of 12,012 flops | own scan simulation, run 12 netlist |
+| control outputs after reset (Icarus, four-state) | none unknown | pass | own four-state check, run 12 netlist |
+| notch | no cell, wire or pin | routed wires at the inner corner (fail) | own floorplan check, run 12 |
 
 The SRAM and power figures rest on the kit's abstract memories and are
 estimates.
@@ -78,7 +80,7 @@ estimates.
 Closed:
 
 - Specification, interface, floorplan and clocking, integration notes and the
-  design review tables (`doc/`), with the closure findings C1 to C12.
+  design review tables (`doc/`), with the closure findings C1 to C13.
 - Full RTL of every unit at full size, **second freeze at commit 946bcdf**:
   `BLEND_LANES` = 4, the plan's count, which the requirements' blend rate
   needs, and a registered copy of the core reset in every unit. The minimum
@@ -89,27 +91,27 @@ Closed:
 - The testbench's throughput ideals follow the requirements, and a directed
   check holds single-fragment blends to one quad a cycle.
 - Power grid: M8 and M9 meshes, a macro grid and a bump array placed from the
-  outline took the static drop from 6.86% (run 10) to 1.50%.
-- Partial-load power ratio: 37.6% with four lanes.
-- The flow from synthesis to GDS and views as scripts: clock gates copied by
-  place with no hand chains, repairs after the tree and after global routing,
-  a scan-enable tree of its own, and the views of the hand-off.
+  outline; static drop 1.51% at full load.
+- Partial-load power ratio: 37.4% with four lanes.
+- The flow from synthesis to GDS and views under one `make signoff`, and
+  release 1.0 from it (tag `v1.0`, not signed off).
 
-Open (run 11, each in `signoff/pending`):
+Open (run 12, each in `signoff/pending` where sign-off judges it):
 
-- Routing: global routing overflows at the inner corner and in the plane 1
-  pair's channel, where only M6 runs horizontally over the macros, so the
-  router leaves shorts and wires in the notch; DRC and LVS follow from it.
-  Three floorplans have been tried (run 10, run 11, trial 11b).
-- Timing: setup -496.5 ps at SS on the detoured wires; hold -69.3 ps at FF,
-  since global routing's hold repair did not finish in 43 minutes and was
-  left out of run 11.
-- Clocks: the free flops' branch comes out late (port skew 103.3 ps, skew
-  over all sinks 145.6 ps at SS on placement parasitics).
-- Idle power ratio 16.8% against 15%, most of the gap in the clock tree.
-- Run 11's stages from the repair after the tree on were run by hand (its
-  record names the scripts), so `make signoff` from a clean checkout, the ECO stage after
-  detailed routing and release 1.0 with its tag are not done.
+- Routing: global routing overflows at the inner corner and in the column of
+  the long arm just west of it, where only M6 runs horizontally over the
+  macros. Six floorplans have been judged (run 10, run 11, trials 11b, 12a,
+  12b and 12c); none removed the corner's overflow. DRC, LVS and the wires in
+  the notch follow from it.
+- Timing: setup -588.4 ps at SS on the detoured wires; hold -55.1 ps at FF,
+  with no hold repair after global routing.
+- The ECO stage (`make eco`) repairs setup to -305.1 ps and hold to +4.6 ps
+  on run 12's extracted wires, but its incremental detailed routing failed
+  (DRT-0206, run 12 record), so it is not yet on the path to GDS.
+- Clocks: the free flops' branch comes out late (port skew 137.4 ps).
+- Slew: 1,725 pins at SS, since run 12 left slew repair to the ECO.
+- Idle power ratio 16.8% against 15%: of 5.66 mW idle, 2.43 mW is the
+  clock tree and 2.58 mW logic.
 
 ## Use
 
