@@ -134,9 +134,8 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (as
 | `make clock-report`, `make design-figures CHECK_DB=final.odb` | clock arrival at every sink and the gates' distance to their loads; utilization of the L and the SLVT share |
 | `make model` | both protocol models |
 
-`.ci/run` calls `make ci`, which passed in 1,375 s on a clean clone of commit
-2abf975 with an empty HOME and environment, with `THREADS=2` while detailed
-routing took 12 of the machine's 15 cores; at its default of four threads on
-an idle machine it took 949 s on commit 759e7ea. A stage of the flow is
+`.ci/run` calls `make ci`, which passed in 1,309 s on a clean clone of commit
+fa5c1f8 with an empty HOME and environment, with `THREADS=2` while the
+release run took 12 of the machine's 15 cores. A stage of the flow is
 redone when the content of one of its inputs changes, and each stage writes
 its own database under `build/rop_slice`.
