@@ -134,8 +134,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (as
 | `make clock-report`, `make design-figures CHECK_DB=final.odb` | clock arrival at every sink and the gates' distance to their loads; utilization of the L and the SLVT share |
 | `make model` | both protocol models |
 
-`.ci/run` calls `make ci`, which passed in 1,309 s on a clean clone of commit
-fa5c1f8 with an empty HOME and environment, with `THREADS=2` while the
-release run took 12 of the machine's 15 cores. A stage of the flow is
+`.ci/run` calls `make ci`, which passed in 819 s on a clean clone of commit
+03713f2 with an empty HOME and environment and `THREADS=8`. A stage of the flow is
 redone when the content of one of its inputs changes, and each stage writes
 its own database under `build/rop_slice`.
