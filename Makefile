@@ -124,13 +124,17 @@ $(BUILD)/routed.odb: $(BUILD)/global_route.odb $(call hashed,flow/detail_route.t
 	@grep -E "Total number of violations|DRT-0199" $(BUILD)/logs/detail_route.log | tail -n 1
 
 # The ECO after detailed routing repairs slew, setup and hold on the extracted wires and reroutes the
-# nets that it touched. It is not yet part of the path to GDS: in run 12 its one round of detailed
-# routing ended with 7,868,160 violations and DRT-0206 (run 12 record).
-$(BUILD)/eco.odb: $(BUILD)/routed.odb $(call hashed,flow/eco.tcl flow/port_hold.tcl flow/repair_steps.tcl $(FUNC_SDC)) $(flow_common)
-	$(call openroad_stage,flow/eco.tcl,eco,CORNERS="SS FF")
-	@grep -E "^(wns|tns|worst slack)|^eco:|Total number of violations" $(BUILD)/logs/eco.log | tail -n 6
+# nets that it touched. It reads the wires' parasitics from an extraction in a session of its own, since
+# the extraction rewrites the routed wires (run 13 record).
+$(BUILD)/routed.spef: $(BUILD)/routed.odb $(call hashed,flow/extract.tcl) $(flow_common)
+	$(call openroad_stage,flow/extract.tcl,extract_routed,CORNERS=SS CHECKPOINT=routed.odb SPEF_FILE=$@)
 
-$(BUILD)/final.odb: $(BUILD)/routed.odb $(call hashed,flow/final.tcl) $(flow_common)
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef \
+	  $(call hashed,flow/eco.tcl flow/port_hold.tcl flow/repair_steps.tcl $(FUNC_SDC)) $(flow_common)
+	$(call openroad_stage,flow/eco.tcl,eco,CORNERS="SS FF")
+	@grep -E "^(wns|tns|worst slack)|^eco:|DRT-0199" $(BUILD)/logs/eco.log | tail -n 8
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(call hashed,flow/final.tcl) $(flow_common)
 	$(call openroad_stage,flow/final.tcl,final)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call hashed,scripts/stream_gds.py)

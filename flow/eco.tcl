@@ -13,14 +13,13 @@ foreach {layer adjustment} $routing_adjustments {
 }
 
 # parasitics of the routed wires
-# The nets that the repairs add or change get placement estimates. The kit's rules file holds one
-# extraction model, so both corners read the same SPEF.
+# The extraction runs in a session of its own: it rewrites every net's wire, and the router then no
+# longer found the routing that it had made (run 12: 7,868,160 violations and 27,203 broken nets in
+# the ECO's round). The nets that the repairs add or change get placement estimates. The kit's rules
+# file holds one extraction model, so both corners read the same SPEF.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 SS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_routed.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/eco_routed.spef
+  read_spef -corner $corner $build/routed.spef
 }
 
 # The scan enable is left free, as in the repairs before routing.
@@ -30,17 +29,36 @@ report_tns
 report_worst_slack -min
 report_electrical eco_before
 
-# Only the cells that the repairs add or resize may move when the placement is legalized, and only the
-# nets on their pins are routed again. A swap between LVT and SLVT keeps the footprint and the pins, so
-# a cell is compared by its master's name without the threshold voltage.
+# Only the cells that the repairs add or resize may move when the placement is legalized. A swap between
+# LVT and SLVT keeps the footprint and the pins, so a cell is compared by its master's name without the
+# threshold voltage.
 proc footprint {inst} {
   regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {} name
   return [list {*}[$inst getLocation] $name]
+}
+
+# A net is routed again when its terminals change, which also catches pin swaps and the loads that a
+# clone takes over, since neither changes a cell's footprint (run 12: 292 swaps, 7 clones).
+proc terminals {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
 }
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [footprint $inst]
+}
+set net_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_before [$net getName] [terminals $net]
+  }
 }
 global_route -start_incremental
 
@@ -76,13 +94,24 @@ global_connect
 check_placement -verbose
 
 # reroute the changed nets
-set nets {}
+set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+set terminals_only 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $net_before $name] || [dict get $net_before $name] ne [terminals $net]} {
+    if {![dict exists $nets $name]} {
+      incr terminals_only
+    }
+    dict set nets $name $net
   }
 }
 set destroyed 0
@@ -93,7 +122,7 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
-puts "eco: [llength $changed] cells added or changed, wires of $destroyed nets taken up"
+puts "eco: [llength $changed] cells added or changed, wires of $destroyed nets taken up, $terminals_only of them with unchanged cells"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 set start [clock seconds]
