@@ -125,7 +125,8 @@ $(BUILD)/routed.odb: $(BUILD)/global_route.odb $(call hashed,flow/detail_route.t
 
 # The ECO after detailed routing repairs slew, setup and hold on the extracted wires and reroutes the
 # nets that it touched. It reads the wires' parasitics from an extraction in a session of its own, since
-# the extraction rewrites the routed wires (run 13 record).
+# the extraction rewrites the routed wires. It routes, but it is not part of the path to GDS: on run 12's
+# congested grid its rerouted nets took detours that left setup at -1,361.6 ps (run 13 record).
 $(BUILD)/routed.spef: $(BUILD)/routed.odb $(call hashed,flow/extract.tcl) $(flow_common)
 	$(call openroad_stage,flow/extract.tcl,extract_routed,CORNERS=SS CHECKPOINT=routed.odb SPEF_FILE=$@)
 
@@ -134,7 +135,7 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef \
 	$(call openroad_stage,flow/eco.tcl,eco,CORNERS="SS FF")
 	@grep -E "^(wns|tns|worst slack)|^eco:|DRT-0199" $(BUILD)/logs/eco.log | tail -n 8
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(call hashed,flow/final.tcl) $(flow_common)
+$(BUILD)/final.odb: $(BUILD)/routed.odb $(call hashed,flow/final.tcl) $(flow_common)
 	$(call openroad_stage,flow/final.tcl,final)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call hashed,scripts/stream_gds.py)

@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/eco.odb
+read_db $build/routed.odb
 
 # fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires beside them.
