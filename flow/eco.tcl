@@ -63,14 +63,30 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # electrical, setup, hold, setup
-set start [clock seconds]
-repair_design -slew_margin 10 -cap_margin 10
-puts "repair_design: [expr {[clock seconds] - $start}] s"
-repair_setup
-set start [clock seconds]
-repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
-puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
-repair_setup
+# ECO_REPAIRS in the environment picks the repairs. In run 13b the rerouted nets of the slew and setup
+# buffers detoured, while hold repair only adds buffers beside the capture flops.
+set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold setup"}]
+foreach repair $repairs {
+  set start [clock seconds]
+  switch $repair {
+    design {
+      repair_design -slew_margin 10 -cap_margin 10
+    }
+    setup {
+      repair_setup
+    }
+    hold {
+      repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+    }
+    default {
+      error "unknown ECO repair $repair"
+    }
+  }
+  puts "$repair repair: [expr {[clock seconds] - $start}] s"
+}
+report_wns
+report_tns
+report_worst_slack -min
 
 # legalize around the unchanged cells
 set changed {}
@@ -122,7 +138,7 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
-puts "eco: [llength $changed] cells added or changed, wires of $destroyed nets taken up, $terminals_only of them with unchanged cells"
+puts "eco: [llength $changed] cells added or changed, [dict size $nets] nets to route again ($terminals_only on unchanged cells), $destroyed of them with wires taken up here"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 set start [clock seconds]
