@@ -62,6 +62,18 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
+# The nets of the ports stay as routed. In run 13c the router did not reach the pin of quad_color[38] on
+# the notch's edge again after a hold buffer went onto its net.
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+puts "eco: [llength $port_nets] port nets kept as routed"
+
 # electrical, setup, hold, setup
 # ECO_REPAIRS in the environment picks the repairs. In run 13b the rerouted nets of the slew and setup
 # buffers detoured, while hold repair only adds buffers beside the capture flops.
@@ -146,4 +158,7 @@ detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -droute_end_
 puts "detailed_route: [expr {[clock seconds] - $start}] s"
 check_antennas -report_file $reports/antenna_eco.rpt
 
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 write_db $build/eco.odb
