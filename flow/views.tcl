@@ -34,7 +34,26 @@ if {$view eq "liberty"} {
 if {$view eq "sdc"} {
   set mode $::env(MODE)
   read_constraints [set ${mode}_sdc]
-  write_sdc -no_timestamp $views/${design}_$mode.sdc
+  set path $views/${design}_$mode.sdc
+  write_sdc -no_timestamp $path
+
+  # write_sdc gives the macros' derates in no fixed order (run 13), so those lines are sorted in place.
+  # Each sets the derate of one library cell, so their order does not matter.
+  set channel [open $path]
+  set lines [split [read -nonewline $channel] "\n"]
+  close $channel
+  set pattern {^set_timing_derate .*get_lib_cells}
+  set derates [lsort [lsearch -all -inline -regexp $lines $pattern]]
+  set channel [open $path w]
+  set index 0
+  foreach line $lines {
+    if {[regexp $pattern $line]} {
+      set line [lindex $derates $index]
+      incr index
+    }
+    puts $channel $line
+  }
+  close $channel
   exit
 }
 
