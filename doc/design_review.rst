@@ -376,9 +376,41 @@ including two older cases of the register port and the intake.
        went to sign-off without it (-69.3 ps at FF on the staging buffer's
        write data, whose clock arrives 79 ps after that of the launching
        flops at FF).
-     - the ECO stage on run 11's routed database: extracted figures equal
-       to sign-off's before its repairs, hold +5.6 ps after them
-     - open: global routing no longer repairs hold, and the ECO stage
-       (``flow/eco.tcl``) repairs slew, setup and hold on extracted wires
-       (run 12: hold +4.6 ps before rerouting), but its detailed routing
-       failed (run 12 record), so it is not yet on the path to GDS
+     - the ECO stage on run 12's routed database, taken through sign-off
+       (run 13b), and with hold repair alone (runs 13c and 13d)
+     - open: the ECO routes since run 13. Run 13b met hold at SS and TT
+       (-6.1 ps at FF), but the reroute of its slew and setup buffers on the
+       congested grid left setup at -1,361.6 ps. Hold repair alone, with the
+       port nets kept as routed (run 13d), met functional hold at every
+       corner for 4.5 ps of setup, but raised the slew misses (1,816 pins,
+       worst 1,641 ps) and the LVS shorts (1,168), so the final stage still
+       reads the routed database (run 13 record)
+   * - C14
+     - The ECO's detailed routing ended with 7,868,160 violations, 27,203
+       broken nets and DRT-0206 (run 12).
+     - wire encodings of 4,124 sampled nets before and after
+       ``extract_parasitics``; a fresh-session reroute of 78 nets without
+       extraction (148,108 violations, the routed level, no broken net)
+     - fixed: extraction rewrites every net's wire, so the ECO reads the
+       SPEF of an extraction in a session of its own, and it routes again
+       every net whose terminals changed (pin swaps and clones, 294 nets)
+   * - C15
+     - Global routing's overflow does not move with the quad pins or the
+       macro groups' ends (trials 11b to 12c).
+     - ``scripts/congestion_summary.py`` on run 12's routing report, and the
+       units placed in the hot windows
+     - open: 26,624 of 31,693 overflows are horizontal, 8,601 of them over
+       the macros (only M6) where the staging buffer's bus and the plane 1
+       and pool buses cross to fill and read registers placed in the gap
+       between the groups, and 8,826 in the notch from nets detoured round
+       the corner (run 13 record)
+   * - C16
+     - A second build of the views from a fresh clone should reproduce them.
+     - run 13 (one ``make signoff`` on a clean clone of ``v1.0``) against
+       run 12, and ``make compare-views`` on run 13
+     - open: every stage's figures up to global routing repeat exactly
+       (the databases differ in a few bytes from the scan stitching on), but
+       detailed routing with the same 12 threads does not (147,196 against
+       147,332 violations), so the GDS, SPEF, Liberty, SDC and power report differ
+       between the two builds; from the same database the views are the
+       same since the SDC's derate lines are sorted (commit 7d1c2f6)

@@ -144,6 +144,15 @@ islands over the whole long arm, 56,733, against 36,990 for the arrangement
 above. The overflow stayed at the inner corner and in the column of the long
 arm just west of it in every plan, so the arrangement above is kept.
 
+Run 12's routing report shows why (run 13 record). Of its overflows 84% are
+horizontal, and over a macro only M6 runs horizontally, 8 tracks a gcell. The
+placer put the fill registers and part of the read data registers in the gap
+between the groups, level with the macros, where no macro pins face, so the
+staging buffer's 256-bit bus and the buses of ``plane1_hi`` and the pool
+macros cross macros to reach them. About 27% of the overflow lies over the
+macros, and about 28% in the notch, through which global routing detours
+nets round the full corner.
+
 Every macro's signal pins lie on M4 at 0.012 um plus a multiple of 0.048 um
 above its origin, which is the kit's M4 track pattern, so each macro stands on
 a row boundary that is a multiple of 0.048 um: the cache macros at y = 2.16 um

@@ -4,13 +4,16 @@ Integration notes
 ``rop_slice`` is delivered as a hard block for the partition that it shares
 with the depth unit. It abuts the depth unit along the notch, talks to the L2
 through the partition crossbar, and takes its supply from the bumps directly
-above it. This chapter gives what chip integration needs. Release 1.0 is
-run 12 (run 12 record), which has run 11's outline, pins, grid and bump map.
-Figures marked "run 11" come from its reports (run 11 record) and were not
-all measured again on run 12. Run 12's own are its sign-off figures: clock
+above it. This chapter gives what chip integration needs. Release 1.0 is tag
+``v1.0``, and its hand-off views are those of run 13, the release commit's own
+``make signoff`` from a clean checkout (run 13 record). Run 13 has run 11's
+outline, pins, grid and bump map, and its netlist is run 12's, but its
+detailed routing differs a little from run 12's, so its GDS, SPEF and Liberty
+do too. Figures marked "run 11" come from its reports (run 11 record) and
+were not all measured again. Run 13's own are its sign-off figures: clock
 insertion (mean arrival at SS on placement parasitics) 315.0 ps for ``clk``
-and 80.5 ps for ``reg_clk``, full-load power 59.00 mW at TT, static drop at
-full load 1.51% on VDD and 1.22% on VSS, and at 1.25 times full load 2.94%
+and 80.5 ps for ``reg_clk``, full-load power 59.01 mW at TT, static drop at
+full load 1.51% on VDD and 1.22% on VSS, and at 1.25 times full load 2.95%
 and 2.44%. The others come from the committed documents and from run 10 (the
 run records), as named.
 
@@ -42,9 +45,9 @@ inside that box where the notch lies. The slice offers no feedthrough, and no
 wire of the slice may lie in the notch. Run 10's detailed routing left wires
 inside the notch at the inner corner (run 10 record), so run 10's layout cannot
 abut the depth unit as it is. Run 11's routing also left wires in the notch
-at the inner corner (floorplan check on its final database), and so did run
-12, release 1.0 (four nets), so no layout yet can abut the depth unit as it
-is.
+at the inner corner (floorplan check on its final database), and so did runs
+12 and 13, release 1.0 (four nets), so no layout yet can abut the depth unit
+as it is.
 
 Pins
 ----
@@ -316,31 +319,28 @@ rest of the supply tolerance. The figures hold only for the bump map above.
    :header-rows: 1
 
    * - rail
-     - run 10, sign-off at full load
-     - run 10, 1.25 times full load (``make ir-margin``)
-     - run 11, 1.25 times full load
+     - sign-off at full load (run 13)
+     - 1.25 times full load (run 13, ``make ir-margin``)
    * - VDD
-     - 3.36%
-     - 4.75% (33.2 mV)
-     - 2.71% (19.0 mV)
+     - 1.51%
+     - 2.95% (20.7 mV)
    * - VSS
-     - 6.86%
-     - 8.99% (63.0 mV)
-     - 2.45% (17.2 mV)
+     - 1.22%
+     - 2.44% (17.1 mV)
 
 Sign-off's IR check solves each rail at the workload's power and is held to
 2.4%, the same limit at full load. ``make ir-margin`` solves each rail with
 OpenROAD's static solver at 1.25 times the power of the workload run's window
-at TT, 53.7 mW in run 10. The cells take the bench's activity on the final
-netlist with the TT extraction, and each macro its run-time Liberty plus the
-specification's fixed power. Each rail is fed only at its bump source points
-on M9. The two methods count the power over different windows, so their
-figures do not scale exactly by 1.25.
+at TT, 73.4 mW in run 13 with the macros. The cells take the bench's activity
+on the final netlist with the TT extraction, and each macro its run-time
+Liberty plus the specification's fixed power. Each rail is fed only at its
+bump source points on M9. The two methods count the power over different
+windows, so their figures do not scale exactly by 1.25.
 
-Run 10 misses the limit on both rails, VSS worst at the pool macros on the
-east edge. The drop map of run 10 at 1.25 times full load is shown below (VDD
-left, VSS right, red at the worst drop of 63.0 mV, black where the drop crosses
-3%). Every drop figure rests on the macros' estimated power.
+The drop map of run 13 at 1.25 times full load is shown below (VDD left, VSS
+right, red at the worst drop of 20.7 mV, black where the drop would cross
+3%). The worst drop is at the plane 1 macros' clock buffer on VDD and in the
+short arm on VSS. Every drop figure rests on the macros' estimated power.
 
 .. image:: ir_map.png
 

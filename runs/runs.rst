@@ -144,5 +144,45 @@ the stage reached and the parasitics of each figure.
      - 30,484 (trials 12a: 43,972; 12b: 56,733; 12c: 52,125 at placement)
      - 76,083 router violations; 4,702 DRC markers
      - 14,276.6 of cells
+   * - 13
+     - 946bcdf, flow of 1a7fd44 (release 1.0 rebuilt)
+     - one ``make signoff`` on a clean clone of ``v1.0``: routed (three rounds), filled, GDS and views; whole sign-off run (OPEN)
+     - -570.9 ps (SS, extracted)
+     - -706.9 ns
+     - +377.6 ps
+     - -54.6 ps at FF, 650 endpoints
+     - 30,484
+     - 76,258 router violations; 6,281 DRC markers
+     - 14,276.6 of cells
+   * - 13b
+     - 946bcdf, run 12's routed database, ECO of 8993d2e
+     - ECO (slew, setup, hold, setup) rerouted in one round, filled, GDS and views; whole sign-off run (OPEN)
+     - -1,361.6 ps (SS, extracted)
+     - -1,480 ns
+     - +379.1 ps
+     - -6.1 ps at FF (func), -44.7 ps at SS (shift)
+     - 30,484 before the ECO
+     - 111,429 router violations; 9,062 DRC markers
+     - 14,607 of cells
+   * - 13c
+     - as 13b, ECO of c2a686e with hold repair alone
+     - ECO round ended with one broken net (DRT-0206); not taken further
+     - -588.4 ps (ECO estimate)
+     - -769.3 ns
+     - not judged
+     - +10.0 ps (ECO estimate), 609 buffers
+     - 30,484 before the ECO
+     - 174,118 router violations after the ECO's round
+     -
+   * - 13d
+     - as 13b, ECO of cc8d3a7 with hold repair alone, port nets kept
+     - ECO rerouted in one round, filled, GDS and views; whole sign-off run (OPEN)
+     - -592.9 ps (SS, extracted)
+     - -801.2 ns
+     - +378.2 ps
+     - functional met; -44.7 ps at SS (shift, scan_in[0])
+     - 30,484 before the ECO
+     - 175,055 after the ECO's round (router); LVS 1,168 shorts
+     - 
 
 CI runs ``make ci`` on every landing; its last run is given in the README.

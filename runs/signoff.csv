@@ -10,11 +10,11 @@ rop_slice,core_area_um2,35149.5
 rop_slice,die_area_um2,35580.4
 rop_slice,excepted_endpoints,466
 rop_slice,exceptions,14
-rop_slice,hold_slack_ns,-0.055109
+rop_slice,hold_slack_ns,-0.054632
 rop_slice,max_delays_ns,1
 rop_slice,period_ns,1
-rop_slice,power_mw,59.0023
-rop_slice,setup_slack_ns,-0.588427
+rop_slice,power_mw,59.0053
+rop_slice,setup_slack_ns,-0.570897
 rop_slice,synth_cells,87145
 rop_slice,timed_endpoints,51297
-rop_slice,wire_length_um,1.27521e+06
+rop_slice,wire_length_um,1.27517e+06
