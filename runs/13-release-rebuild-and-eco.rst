@@ -4,11 +4,11 @@ Run 13: the release commit rebuilt, and the ECO's routing
 Run 13 is release 1.0's own ``make signoff``: one command, ``make signoff
 THREADS=12 SIGNOFF_FLAGS=--record``, on a clean clone of tag ``v1.0`` (commit
 1a7fd44) with ``build/`` on a cache folder. It took 12,174 s (3 h 23 min) and
-ended SIGNOFF OPEN with the same 23 groups passing as run 12. Run 13b took
-run 12's routed database through the repaired ECO stage and the whole
-sign-off at commit 8993d2e. Run 12 left three questions: does a clean
-checkout rebuild the release, why did the ECO's routing fail, and where does
-the overflow come from.
+ended SIGNOFF OPEN with the same 23 groups passing as run 12. Runs 13b to
+13d took copies of run 12's routed database through the repaired ECO stage,
+and 13b and 13d through the whole sign-off. Run 12 left three questions: does
+a clean checkout rebuild the release, why did the ECO's routing fail, and
+where does the overflow come from.
 
 The release rebuilt
 -------------------
@@ -239,20 +239,29 @@ Its sign-off against run 12's, the database that the ECO started from:
      - -801.2 ns (5,264 endpoints)
    * - hold func SS / TT / FF
      - -30.2 / -47.2 / -55.1 ps
-     - met at every corner
+     - +22.0 / +13.7 / +2.6 ps
    * - hold shift SS / TT / FF
      - -45.0 / -47.2 / -55.1 ps
      - -44.7 / -39.0 / -33.9 ps (``scan_in[0]`` to a tag flop)
    * - slew over the limit at SS
      - 1,725 pins, worst 1,026 ps
      - 1,816 pins, worst 1,641 ps
-   * - LVS shorts
-     - 740
-     - 1,168
+   * - port-register skew SS, clock slew TT
+     - 137.4 ps, 220.8 ps
+     - 137.6 ps, 221.2 ps (46 pins)
+   * - router violations, shorts (sign-off)
+     - 76,083
+     - 97,516, 50,012 shorts
+   * - DRC markers in the sampled windows, LVS shorts
+     - 4,702 (12 rules), 740
+     - 7,146 (19 rules), 1,168
+   * - wire length, power at full load (TT)
+     - 1,275,210 um, 59.00 mW
+     - 1,288,490 um, 59.13 mW
 
 Hold repair alone met hold in the functional mode at every corner for 4.5 ps
-of setup, but the reroute of its nets raised the slew misses and the shorts.
-The shift mode's worst hold path starts at ``scan_in[0]``, which the ECO does
+of setup and 13 mm of wire, but the reroute of its nets raised the slew
+misses, the router's violations and the shorts. The shift mode's worst hold path starts at ``scan_in[0]``, which the ECO does
 not see: it repairs with the functional constraints only. Because the
 router's violations and shorts grow, the ECO stays off the path to GDS until
 routing converges; hold repair alone is the variant to put on it then.
@@ -307,8 +316,9 @@ What was not done
 -----------------
 
 No new floorplan was placed or routed in this run. The DRC deck sampled 76
-of 378 windows, as in every run. The ECO's routing was not carried further
-than one round, and hold repair without the port nets was not tried.
+of the die's 378 windows. The ECO's routing was not carried further than one
+round, and the shift mode's hold, which the ECO does not see, was not
+repaired.
 Detailed routing did not repeat between two clean builds with the same
 threads, and whether the few bytes that differ after the scan stitching
 cause it was not found; the two builds' views differ wherever routing

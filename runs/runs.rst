@@ -182,7 +182,7 @@ the stage reached and the parasitics of each figure.
      - +378.2 ps
      - functional met; -44.7 ps at SS (shift, scan_in[0])
      - 30,484 before the ECO
-     - 175,055 after the ECO's round (router); LVS 1,168 shorts
-     - 
+     - 97,516 router violations; 7,146 DRC markers
+     - 14,471.1 of cells
 
 CI runs ``make ci`` on every landing; its last run is given in the README.
