@@ -153,7 +153,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (as
 | `make clock-report`, `make design-figures CHECK_DB=final.odb` | clock arrival at every sink and the gates' distance to their loads; utilization of the L and the SLVT share |
 | `make model` | both protocol models |
 
-`.ci/run` calls `make ci`, which passed in 812 s on a clean clone of commit
-7d1c2f6 with an empty HOME and environment and `THREADS=8`, beside a flow
+`.ci/run` calls `make ci`, which passed in 851 s on a clean clone of commit
+59b7df9 with an empty HOME and environment and `THREADS=8`, beside a flow
 run. A stage of the flow is redone when the content of one of its inputs
 changes, and each stage writes its own database under `build/rop_slice`.
