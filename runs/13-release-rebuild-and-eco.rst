@@ -264,7 +264,13 @@ of setup and 13 mm of wire, but the reroute of its nets raised the slew
 misses, the router's violations and the shorts. The shift mode's worst hold path starts at ``scan_in[0]``, which the ECO does
 not see: it repairs with the functional constraints only. Because the
 router's violations and shorts grow, the ECO stays off the path to GDS until
-routing converges; hold repair alone is the variant to put on it then.
+routing converges; hold repair alone is the variant to put on it then. The
+project's checks on run 13d's netlist: scan shift, the four-state check and
+the SRAM enables pass, the power ratios are 16.9% idle (fail) and 37.6%
+partial, the drop at 1.25 times full load is 2.94% and 2.45%, the design
+figures pass (105,426 cells, 65.7% of the L core, SLVT 3.5%), and the
+floorplan check fails on the same four nets' wires in the notch. The whole
+``make signoff`` of run 13d took 5,560 s with the ECO.
 
 Where the overflow comes from
 -----------------------------
