@@ -159,6 +159,38 @@ puts [format "cache macros at y %.3f from x %.3f to %.3f and from %.3f to %.3f u
   $row_foot $cache_row_x [expr {$cache_row_x + $west_width}] $east_group_x [expr {$east_group_x + $east_width}] \
   $staging_y $staging_top]
 
+# gap blockage
+if {$gap_blockage} {
+  set macro_top 0.0
+  foreach inst $macros {
+    if {$inst eq $staging} continue
+    set top [expr {double([[$inst getBBox] yMax]) / $dbu}]
+    if {$top > $macro_top} { set macro_top $top }
+  }
+  set gap_box [list [expr {round(($cache_row_x + $west_width + $macro_halo) * $dbu)}] [expr {round($m * $dbu)}] \
+    [expr {round(($east_group_x - $macro_halo) * $dbu)}] [expr {round(($macro_top + $gap_blockage_above) * $dbu)}]]
+  odb::dbBlockage_create $block {*}$gap_box
+  puts [format "gap blockage from x %.3f to %.3f and y %.3f to %.3f um" {*}[lmap v $gap_box {expr {$v / double($dbu)}}]]
+}
+# channel blockages
+if {$channel_blockages} {
+  set row_insts {}
+  foreach {placed group_x} [list $west_placed $cache_row_x $east_placed $east_group_x] {
+    foreach {inst orientation offset} $placed { lappend row_insts $inst }
+  }
+  set row_insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $row_insts]
+  set channels 0
+  for {set index 0} {$index + 1 < [llength $row_insts]} {incr index} {
+    set west_box [[lindex $row_insts $index] getBBox]
+    set east_box [[lindex $row_insts [expr {$index + 1}]] getBBox]
+    if {[$east_box xMin] - [$west_box xMax] < 1000 || [$east_box xMin] - [$west_box xMax] > 20000} continue
+    set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$east_box yMax]]
+    $blockage setSoft
+    incr channels
+  }
+  puts "soft blockages over $channels channels"
+}
+
 check_macros
 foreach inst $macros {
   $inst setPlacementStatus FIRM
@@ -202,10 +234,18 @@ proc place_pin_row {pins layers start direction step inward} {
 set quad_control [concat clk [port_names quad_valid] [port_names quad_ready] [port_names quad_op*] \
   [port_names quad_addr*] [port_names quad_coverage*]]
 set quad_color [port_names quad_color*]
-set south_step [expr {$quad_pin_span / [llength $quad_control]}]
-set west_step [expr {$quad_pin_span / [llength $quad_color]}]
-place_pin_row $quad_control $horizontal_edge_layers [list [expr {$inner_x + 0.5}] $inner_y] {1 0} $south_step {0 -1}
-place_pin_row $quad_color $vertical_edge_layers [list $inner_x [expr {$inner_y + 0.5}]] {0 1} $west_step {-1 0}
+if {$quad_pin_layout eq "split"} {
+  set south_step [expr {$quad_pin_span / [llength $quad_control]}]
+  set west_step [expr {$quad_pin_span / [llength $quad_color]}]
+  place_pin_row $quad_control $horizontal_edge_layers [list [expr {$inner_x + 0.5}] $inner_y] {1 0} $south_step {0 -1}
+  place_pin_row $quad_color $vertical_edge_layers [list $inner_x [expr {$inner_y + 0.5}]] {0 1} $west_step {-1 0}
+} elseif {$quad_pin_layout eq "south"} {
+  set quad_pins [concat $quad_control $quad_color]
+  set south_step [expr {$quad_pin_span_south / [llength $quad_pins]}]
+  place_pin_row $quad_pins $horizontal_edge_layers [list [expr {$inner_x + 0.5}] $inner_y] {1 0} $south_step {0 -1}
+} else {
+  error "unknown quad pin layout $quad_pin_layout"
+}
 
 # The L2 pins fill the south edge from the southwest corner to the channel west of the cache row.
 set l2 [port_names l2_*]
