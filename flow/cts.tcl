@@ -121,9 +121,14 @@ global_connect
 detailed_placement
 
 # tree
+# The tree builder's dummy loads are left out. On run 13's placement it hung 972 of them, up to BUFx12 and
+# CKINVDCx10, on the leaf nets to even out their loads, and they switch on every edge that reaches them:
+# with the data inputs quiet and every gate open, the clock network drew 15.5 mW at SS with them and
+# 14.0 mW without, and the setup skew that OpenSTA reports over the tree (clock gates included) was
+# 261.2 ps with them and 251.5 ps without (flow/cts.tcl on run 13's placed database, both ways).
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_$primary_vt \
   -buf_list [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt] \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # macros onto the nearest ungated leaf of their clock
 proc ungated_root {net} {

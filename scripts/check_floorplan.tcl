@@ -330,7 +330,7 @@ foreach bterm [$block getBTerms] {
   set layer [[$box getTechLayer] getName]
   set on_notch_west [expr {[$box xMax] == $inner_x && [$box yMin] >= $inner_y}]
   set on_notch_south [expr {[$box yMax] == $inner_y && [$box xMin] >= $inner_x}]
-  if {[string match quad_color* $name]} {
+  if {[string match quad_color* $name] && $quad_pin_layout eq "split"} {
     set side $on_notch_west
   } elseif {[string match quad_* $name]} {
     set side $on_notch_south
@@ -348,7 +348,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 check pin_sides [expr {![llength $misplaced]}] \
-  "quad_color on the notch's west edge, clk and quad control on its south edge, l2 south, the rest west [lrange $misplaced 0 3]"
+  "[expr {$quad_pin_layout eq "split" ? "quad_color on the notch's west edge, clk and quad control" : "clk and every quad pin"}] on its south edge, l2 south, the rest west [lrange $misplaced 0 3]"
 
 # routing layers
 lassign [split $signal_layers -] bottom_signal top_signal
