@@ -170,8 +170,7 @@ if {$gap_blockage} {
   set gap_box [list [expr {round(($cache_row_x + $west_width + $macro_halo) * $dbu)}] [expr {round($m * $dbu)}] \
     [expr {round(($east_group_x - $macro_halo) * $dbu)}] [expr {round(($macro_top + $gap_blockage_above) * $dbu)}]]
   odb::dbBlockage_create $block {*}$gap_box
-  lassign [lmap v $gap_box {expr {$v / double($dbu)}}] x0 y0 x1 y1
-  puts [format "gap blockage from x %.3f to %.3f and y %.3f to %.3f um" $x0 $x1 $y0 $y1]
+  puts [format "gap blockage from x %.3f to %.3f and y %.3f to %.3f um" {*}[lmap v $gap_box {expr {$v / double($dbu)}}]]
 }
 # channel blockages
 if {$channel_blockages} {
