@@ -70,11 +70,11 @@ set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 set tap_distance 25
 set macro_channel 14.0
 set quad_pin_span 32.0
-set quad_pin_layout split
+set quad_pin_layout south
 set quad_pin_span_south 64.0
-set gap_blockage 0
-set gap_blockage_above 2.0
-set channel_blockages 0
+set gap_blockage 1
+set gap_blockage_above 10.0
+set channel_blockages 1
 set macro_halo 2.0
 # The staging buffer's foot above the core's south edge, and the gap between the core's west edge and the
 # first L2 pin.
