@@ -69,9 +69,13 @@ set pin_step 0.128
 set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 set tap_distance 25
 set macro_channel 14.0
+# Quad pins either split over both inner edges of the notch (quad_pin_span each) or all on its south edge.
 set quad_pin_span 32.0
 set quad_pin_layout south
 set quad_pin_span_south 64.0
+# Logic between the macro groups or in the pin channels reaches the pins over the macros, where only M6
+# runs horizontally, so the gap is blocked to gap_blockage_above over the macros' top and the channels
+# softly (run 14 record).
 set gap_blockage 1
 set gap_blockage_above 10.0
 set channel_blockages 1

@@ -159,7 +159,7 @@ puts [format "cache macros at y %.3f from x %.3f to %.3f and from %.3f to %.3f u
   $row_foot $cache_row_x [expr {$cache_row_x + $west_width}] $east_group_x [expr {$east_group_x + $east_width}] \
   $staging_y $staging_top]
 
-# gap blockage
+# gap and channel blockages
 if {$gap_blockage} {
   set macro_top 0.0
   foreach inst $macros {
@@ -170,9 +170,9 @@ if {$gap_blockage} {
   set gap_box [list [expr {round(($cache_row_x + $west_width + $macro_halo) * $dbu)}] [expr {round($m * $dbu)}] \
     [expr {round(($east_group_x - $macro_halo) * $dbu)}] [expr {round(($macro_top + $gap_blockage_above) * $dbu)}]]
   odb::dbBlockage_create $block {*}$gap_box
-  puts [format "gap blockage from x %.3f to %.3f and y %.3f to %.3f um" {*}[lmap v $gap_box {expr {$v / double($dbu)}}]]
+  lassign [lmap v $gap_box {expr {$v / double($dbu)}}] x0 y0 x1 y1
+  puts [format "gap blockage from x %.3f to %.3f and y %.3f to %.3f um" $x0 $x1 $y0 $y1]
 }
-# channel blockages
 if {$channel_blockages} {
   set row_insts {}
   foreach {placed group_x} [list $west_placed $cache_row_x $east_placed $east_group_x] {
@@ -183,7 +183,8 @@ if {$channel_blockages} {
   for {set index 0} {$index + 1 < [llength $row_insts]} {incr index} {
     set west_box [[lindex $row_insts $index] getBBox]
     set east_box [[lindex $row_insts [expr {$index + 1}]] getBBox]
-    if {[$east_box xMin] - [$west_box xMax] < 1000 || [$east_box xMin] - [$west_box xMax] > 20000} continue
+    set channel_width [expr {double([$east_box xMin] - [$west_box xMax]) / $dbu}]
+    if {$channel_width < 1.0 || $channel_width > 2 * $macro_channel} continue
     set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$east_box yMax]]
     $blockage setSoft
     incr channels
@@ -226,11 +227,9 @@ proc place_pin_row {pins layers start direction step inward} {
   }
 }
 
-# The quads arrive on the notch's inner edges, with clk nearest the corner so that its tree
-# spreads into both arms. Each group is spread in data-flow order over quad_pin_span of its edge from
-# the corner. Packed into the first 16 um (run 10), they made the corner the worst place of global
-# routing; spread over the whole edges (trial 11a), their nets crossed the notch on the way to the
-# intake at the corner, and global routing put 43,000 overflows into the notch.
+# The quads arrive on the notch's inner edges in data-flow order, with clk nearest the corner so that its
+# tree spreads into both arms. With the color on the west edge (up to run 13) the color's first gates
+# still went to the long arm under the notch, and every color net turned the corner.
 set quad_control [concat clk [port_names quad_valid] [port_names quad_ready] [port_names quad_op*] \
   [port_names quad_addr*] [port_names quad_coverage*]]
 set quad_color [port_names quad_color*]
