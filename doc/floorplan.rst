@@ -85,10 +85,15 @@ Regions
    * - region
      - contents
      - reason
-   * - at the notch's inner corner
-     - quad pins, ``rop_intake``, ``rop_tags``, ``rop_scoreboard``
-     - the quads arrive here, and the tag result drives the address of every
-       macro
+   * - along the notch's south edge, from the inner corner
+     - quad pins, ``rop_intake`` in the long arm below them
+     - the quads arrive here, and the intake's registers feed the long arm
+   * - short arm
+     - ``rop_tags``, ``rop_scoreboard``, where global placement puts them
+       (run 14: ``u_tags`` from x = 35 to 92 um and y = 106 to 131 um, the
+       middle 80% of its cells)
+     - the tag result drives the address of every macro through the cut
+       between the arms
    * - long arm, south edge: the mask and planes 0 and 1 from the L2 pins to
        just west of the inner corner, the pool pairs at the east edge
      - the nine cache macros in two groups, with the RDT and MRG flops in the
@@ -153,6 +158,34 @@ macros cross macros to reach them. About 27% of the overflow lies over the
 macros, and about 28% in the notch, through which global routing detours
 nets round the full corner.
 
+Two blockages therefore keep logic away from the places where its buses
+would cross macros. A placement blockage covers the gap between the groups,
+from the west group's halo to the pool group's halo and from the core's foot
+to 10 um above the macros' top (x = 158.8 to 202.7 um and y = 0.5 to 45.8 um at
+the second freeze's outline), so that the fill and read registers stand north
+of the row and reach the pins through the channels. Soft blockages cover the
+four pin channels, which keeps global placement out of them and leaves them
+to the pins' wires and to the buffers of later repairs. Each step was judged
+by global routing right after global placement (run 14 record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - overflow
+   * - quad pins split over both inner edges, no blockage (run 13)
+     - 36,990
+   * - gap blockage to 2 um above the macros
+     - 21,626
+   * - and every quad pin on the south edge
+     - 16,829
+   * - and soft blockages over the channels
+     - 9,124
+   * - and the gap blockage to 10 um above the macros (present floorplan)
+     - 5,392
+
+The gap blockage takes 1,983 um2, 7% of the L core, out of placement.
+
 Every macro's signal pins lie on M4 at 0.012 um plus a multiple of 0.048 um
 above its origin, which is the kit's M4 track pattern, so each macro stands on
 a row boundary that is a multiple of 0.048 um: the cache macros at y = 2.16 um
@@ -190,7 +223,7 @@ Pins on vertical edges are on M4 and pins on horizontal edges on M5. The
 grid puts a pair of M6 straps along every edge of the core, and in run 08 the
 detailed router found no path from the south edge's M7 pins past them, so
 M6 and M7 carry no pins. The quad pins are spread in data-flow order over
-the first 32 um of each inner edge of the notch, from the inner corner.
+the first 64 um of the notch's south edge, from the inner corner.
 
 .. list-table::
    :header-rows: 1
@@ -199,15 +232,11 @@ the first 32 um of each inner edge of the notch, from the inner corner.
      - ports
      - pins
      - edge length used
-   * - notch's west edge, from the inner corner
-     - ``quad_color``
-     - 128
-     - 32 um
    * - notch's south edge, from the inner corner
      - ``clk`` (nearest the corner), ``quad_valid``, ``quad_ready``,
-       ``quad_op``, ``quad_addr``, ``quad_coverage``
-     - 47
-     - 32 um
+       ``quad_op``, ``quad_addr``, ``quad_coverage``, ``quad_color``
+     - 175
+     - 64 um
    * - south edge, from the southwest corner to the cache row's channel
      - ``l2_`` ports
      - 557
@@ -222,11 +251,20 @@ The L2 pins run from 1 um east of the core's west edge to the channel west of
 the cache row (x from 1.5 to 72.8 um at the second freeze's outline), so that no pin
 sits under the cache row.
 
-The quad pins were packed into the first 16 um of the inner edges up to run
-10, where global routing then overflowed most. Spread over the whole length
-of both edges (trial 11a), their nets crossed the notch on the way to the
-intake at the corner, and global routing put about 43,000 overflows into the
-notch. The span of 32 um is between the two.
+Up to run 13 ``quad_color`` entered on the notch's west edge. Its first
+gates, which mask the color with the valid bit, were placed along the top row
+of the long arm under the notch, 104 of 128 of them east of x = 165 um and on
+average at x = 223 um, since they feed the intake registers there. Each color
+net therefore turned the inner corner, and the corner's overflow followed.
+With every quad pin on the south edge (trial 14A) global routing after
+placement fell from 36,990 to 31,748 overflows, and together with the
+blockages described under Macros to 5,392 (trial 14F). Packed into the first
+16 um of the inner edges (run 10), the quad pins made the corner the worst
+place of global routing. Spread over the whole length of both edges (trial
+11a), their nets crossed the notch on the way to the intake at the corner,
+and global routing put about 43,000 overflows into the notch. Spread over
+96 um of the south edge (trial 14E), global routing stopped with GRT-0229 (an
+edge usage of 65,535) and gave no figure.
 
 Routing layers
 --------------

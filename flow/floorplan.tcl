@@ -169,7 +169,12 @@ if {$gap_blockage} {
   }
   set gap_box [list [expr {round(($cache_row_x + $west_width + $macro_halo) * $dbu)}] [expr {round($m * $dbu)}] \
     [expr {round(($east_group_x - $macro_halo) * $dbu)}] [expr {round(($macro_top + $gap_blockage_above) * $dbu)}]]
-  odb::dbBlockage_create $block {*}$gap_box
+  # A hard blockage left a long-wire buffer of the repairs 35 um from the nearest row that the detailed
+  # placer could use (DPL-0036), and the taps inside it failed the placement check. Global placement keeps
+  # logic out of a soft one as well (7 cells in the hard one against 7 to 18 in each soft channel, trial
+  # 14F), and the later buffers can stay.
+  set gap [odb::dbBlockage_create $block {*}$gap_box]
+  $gap setSoft
   lassign [lmap v $gap_box {expr {$v / double($dbu)}}] x0 y0 x1 y1
   puts [format "gap blockage from x %.3f to %.3f and y %.3f to %.3f um" $x0 $x1 $y0 $y1]
 }
