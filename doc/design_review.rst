@@ -398,12 +398,13 @@ including two older cases of the register port and the intake.
      - Global routing's overflow does not move with the quad pins or the
        macro groups' ends (trials 11b to 12c).
      - ``scripts/congestion_summary.py`` on run 12's routing report, and the
-       units placed in the hot windows
-     - open: 26,624 of 31,693 overflows are horizontal, 8,601 of them over
-       the macros (only M6) where the staging buffer's bus and the plane 1
-       and pool buses cross to fill and read registers placed in the gap
-       between the groups, and 8,826 in the notch from nets detoured round
-       the corner (run 13 record)
+       units placed in the hot windows; trials 14A to 14G judged by global
+       routing after placement (run 14 record)
+     - improved, open: the pins and blockages of C17 took global routing
+       after placement from 36,990 to 5,392 overflows and the routing stage
+       from 30,484 to 2,418 (run 14); what is left lies at the inner corner
+       and over ``plane1_hi`` and ``pool2_lo``, where the pool macros' read
+       data runs west, and detailed routing still leaves 60,582 violations
    * - C16
      - A second build of the views from a fresh clone should reproduce them.
      - run 13 (one ``make signoff`` on a clean clone of ``v1.0``) against
@@ -414,3 +415,32 @@ including two older cases of the register port and the intake.
        147,332 violations), so the GDS, SPEF, Liberty, SDC and power report differ
        between the two builds; from the same database the views are the
        same since the SDC's derate lines are sorted (commit 7d1c2f6)
+   * - C17
+     - The first gates of ``quad_color`` stood along the long arm's top row
+       under the notch, on average at x = 223 um, while the color pins were
+       on the notch's west edge, so every color net turned the inner corner.
+     - the first load of each quad input buffer on run 13's routing
+       database, and global routing after placement of trials 14A to 14G
+     - fixed: every quad pin on the notch's south edge (31,748 overflows
+       after placement against 36,990), with the blockages of C15
+   * - C18
+     - The functional constraints hold the scan inputs by case analysis, so
+       the flow's hold repair never saw the shift-mode hold miss at
+       ``scan_in[0]`` (run 13: -44.1 ps at SS).
+     - the flow's own timing on run 13's database after the repairs: -59.1 ps
+       at ``scan_in[0]`` once the scan inputs get their shift-mode minimum
+       delay; sign-off's shift hold in run 14
+     - changed, open: shift hold at SS went from -44.1 to -26.2 ps (7
+       endpoints, ``scan_in[9]``), since the repair after the tree held the
+       scan inputs on placement parasitics but no hold repair runs after
+       global routing
+   * - C19
+     - The tree builder hung 972 dummy loads, up to BUFx12 and CKINVDCx10, on
+       the leaf nets, and each switches on every clock edge that reaches it
+       (idle ratio 16.8% in run 13).
+     - ``scripts/clock_power.tcl`` after ``flow/cts.tcl`` with and without
+       them on run 13's placement (15.5 against 14.0 mW at SS with every
+       gate open); the idle ratio of run 14
+     - changed, open: the tree's idle share fell from 2.43 to 2.25 mW, but
+       the idle ratio rose to 17.6%, because idle logic power rose from 2.58
+       to 3.16 mW (run 14)

@@ -132,9 +132,10 @@ channel east of the last L2 pin: at the second freeze's outline they run from
 x = 86.9 to 156.8 um, under the short arm and just west of the inner corner
 (x = 160.1 um). The pool pairs, read only for blocks with three or more
 planes, are flush with the east edge, from x = 204.7 to 266.2 um, so that no
-logic lies east of them. Between the groups about 48 um of the long arm, next
-to the inner corner, hold logic, and a band of about 30 um remains between
-the macros' top and the notch's south edge.
+logic lies east of them. The 48 um of the long arm between the groups, next
+to the inner corner, are kept free of logic up to 10 um above the macros, and
+a band of about 30 um remains between the macros' top and the notch's south
+edge.
 
 A channel carries the escapes of two macros' pins, about 280 nets, and the
 hold buffers of their inputs. Run 10's channels of 10 um overflowed in global
@@ -158,15 +159,17 @@ macros cross macros to reach them. About 27% of the overflow lies over the
 macros, and about 28% in the notch, through which global routing detours
 nets round the full corner.
 
-Two blockages therefore keep logic away from the places where its buses
-would cross macros. A placement blockage covers the gap between the groups,
+Soft placement blockages therefore keep logic away from the places where
+its buses would cross macros. One covers the gap between the groups,
 from the west group's halo to the pool group's halo and from the core's foot
 to 10 um above the macros' top (x = 158.8 to 202.7 um and y = 0.5 to 45.8 um at
 the second freeze's outline), so that the fill and read registers stand north
-of the row and reach the pins through the channels. Soft blockages cover the
-four pin channels, which keeps global placement out of them and leaves them
-to the pins' wires and to the buffers of later repairs. Each step was judged
-by global routing right after global placement (run 14 record):
+of the row and reach the pins through the channels. Others cover the four
+pin channels. Global placement keeps logic out of a soft blockage, and the
+buffers of later repairs and of the tree may still stand there. A hard
+blockage over the gap left a repair buffer 35 um from the nearest usable row
+(run 14 record). Each step was judged by global routing right after global
+placement, with the gap blockage hard:
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +186,9 @@ by global routing right after global placement (run 14 record):
      - 9,124
    * - and the gap blockage to 10 um above the macros (present floorplan)
      - 5,392
+
+The routing stage of run 14, after the repairs and the tree, left 2,418
+overflows against run 13's 30,484.
 
 The gap blockage takes 1,983 um2, 7% of the L core, out of placement.
 

@@ -17,6 +17,11 @@ full load 1.51% on VDD and 1.22% on VSS, and at 1.25 times full load 2.95%
 and 2.44%. The others come from the committed documents and from run 10 (the
 run records), as named.
 
+Main after release 1.0 moves ``quad_color`` from the notch's west edge to its
+south edge, next to the other quad pins (pin table below, run 14). Release
+1.0's views still carry the color pins on the west edge, as its LEF shows.
+Run 14's views are built but are not a release.
+
 Outline and notch
 -----------------
 
@@ -64,15 +69,11 @@ supply pins are the M9 straps of VDD and VSS.
      - layer
      - ports
      - pins
-   * - notch's west edge, next to the inner corner
-     - M4
-     - ``quad_color``
-     - 128
-   * - notch's south edge, next to the inner corner
+   * - notch's south edge, the first 64 um from the inner corner
      - M5
      - ``clk`` (nearest the corner), ``quad_valid``, ``quad_ready``,
-       ``quad_op``, ``quad_addr``, ``quad_coverage``
-     - 47
+       ``quad_op``, ``quad_addr``, ``quad_coverage``, ``quad_color``
+     - 175
    * - south edge, from the southwest corner to the cache row
      - M5
      - ``l2_`` ports

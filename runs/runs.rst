@@ -184,5 +184,15 @@ the stage reached and the parasitics of each figure.
      - 30,484 before the ECO
      - 97,516 router violations; 7,146 DRC markers
      - 14,471.1 of cells
+   * - 14
+     - 946bcdf, flow of e70e5c9 (quad pins on the notch's south edge, blockages over the gap and the channels)
+     - one ``make signoff``: routed (three rounds), filled, GDS and views; whole sign-off run (OPEN)
+     - -663.2 ps (SS, extracted)
+     - -528.1 ns
+     - +455.4 ps
+     - -70.9 ps at FF, 309 endpoints
+     - 2,418
+     - 60,582 router violations; 3,422 DRC markers
+     - 14,221.9 of cells
 
 CI runs ``make ci`` on every landing; its last run is given in the README.

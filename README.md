@@ -11,69 +11,71 @@ unit's notch.
 
 ![routed rop_slice](doc/routed.png)
 
-The picture is run 13's routed layout, release 1.0 rebuilt from a clean
-checkout (RTL of the second freeze, commit 946bcdf): the staging buffer on
-the west edge, the mask and planes 0 and 1 next to the L2 pins, the pool
-pairs at the east edge, and the notch at the northeast corner, into which the
-router left wires at the inner corner.
+The picture is run 14's routed layout (main at commit e70e5c9, RTL of the
+second freeze, commit 946bcdf): the staging buffer on the west edge, the
+mask and planes 0 and 1 next to the L2 pins, the pool pairs at the east edge,
+the blockages over the gap between the macro groups and over the pin
+channels (hatched), and the notch at the northeast corner, where a few wires
+are left at the inner corner.
 
 The block is **not signed off**. Release 1.0 is tag `v1.0` on commit
-1a7fd44. Its own run is run 13: one `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` on a clean clone of `v1.0`, with `build/` on a cache
-folder, which took 12,174 s and ended **SIGNOFF OPEN** (not signed off). 23
-check groups pass, and routing, DRC, LVS, slack, clocks and electrical are
-open, each in `signoff/pending` with its cause. Global routing still
-overflows (30,484), mostly horizontally over the macros and in the notch, so
-detailed routing does not converge, and the setup and slew misses grow with
-the detours. Run 13 repeats run 12's figures exactly up to global routing; its
-detailed routing, with the same threads, came out differently, so its
-figures differ a little from run 12's (run 13 record).
+1a7fd44, and its own run is run 13 (SIGNOFF OPEN, run 13 record). Main has
+moved on from it: run 14 is one `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` on a clone of commit e70e5c9, with `build/` on a
+cache folder, and it ended **SIGNOFF OPEN** (not signed off) with the same 23
+check groups passing. Routing, DRC, LVS, slack, clocks and electrical are
+open, each in `signoff/pending` with its cause. Run 14's floorplan puts every
+quad pin on the notch's south edge and keeps logic out of the gap between the
+macro groups and out of the pin channels, and global routing's overflow fell
+from 30,484 to 2,418. Detailed routing still does not converge in its three
+rounds, and setup is worse than run 13's (run 14 record). Commits after
+e70e5c9 change documents and records only.
 
-Main carries the repaired ECO stage (`make eco`), which now routes but stays
-off the path to GDS: on run 12's database its full repair detoured and setup
-fell to -1,361.6 ps (run 13b), and hold repair alone met functional hold at
-every corner but raised the slew misses and shorts (run 13d). A `make
-signoff` at main runs the same flow to GDS as at `v1.0`.
+The ECO stage (`make eco`) routes but stays off the path to GDS: on run 12's
+database its full repair detoured and setup fell to -1,361.6 ps (run 13b),
+and hold repair alone met functional hold at every corner but raised the
+slew misses and shorts (run 13d). It has not been run on run 14's database.
 
 ## Targets and results
 
-Figures come from run 13 (release 1.0 rebuilt) unless the last column says
-otherwise; the run records are in `runs/`. "Sign-off" is its whole
-`signoff run signoff/rop_slice.toml --record` on its GDS (figures in
-`runs/signoff.csv`, worst paths in `runs/13/`).
+Figures come from run 14 unless the last column says otherwise; the run
+records are in `runs/`. "Sign-off" is its whole `signoff run
+signoff/rop_slice.toml --record` on its GDS (figures in `runs/signoff.csv`,
+worst paths in `runs/14/`). Run 13's figures, those of release 1.0, are in
+its record.
 
 | target | required | measured | run |
 |---|---|---|---|
-| opaque throughput (peak run) | 95% or more | 100% | sign-off, run 13 |
-| blend throughput (workload run), one fragment in each pixel | 95% or more, one quad a cycle | 100%; 512 single-fragment blends in 512 cycles (0 stalls) | sign-off, run 13 |
+| opaque throughput (peak run) | 95% or more | 100% | sign-off, run 14 |
+| blend throughput (workload run), one fragment in each pixel | 95% or more, one quad a cycle | 100%; 512 single-fragment blends in 512 cycles (0 stalls) | sign-off, run 14 |
 | acceptance-to-write latency, no contention | 10 cycles at most | 6 + c, at most 10 for c of 4 or less (RTL assertion) | every bench run on RTL |
-| bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16; coverage and mutants pass | sign-off, run 13 |
-| gate-level bench, equivalence | pass | 24 of 24; equal to the RTL and to the synthesized netlist | sign-off, run 13 |
-| synthesized cells | 150,000 at most (sign-off ceiling) | 87,145 | sign-off, run 13 |
-| outline | L, 2:1 box, notch 40% by 50%, from 54% | 266.76 by 133.38 um (35,580.4 um2), notch from (160.056, 66.69) | sign-off, run 13 |
-| utilization | 54% of the L core at the start | 53.6% at synthesis, 65.1% routed | run 13, own design figures |
-| placed cells | four-lane design | 102,758 | run 13, own design figures |
-| SLVT share | 25% of instances at most | 3.6% | run 13, own design figures |
-| global routing | no overflow | 30,484 overflows, 84% of them horizontal | run 13 |
-| detailed routing | no violation | 76,258 after three rounds (39,484 shorts) | sign-off, run 13 |
-| DRC | no class beyond a stock block's | 6,281 markers of 17 rules in the sampled windows | sign-off, run 13 |
-| LVS | clean | 778 shorts; opens, ports and wells pass | sign-off, run 13 |
-| setup, func | no negative slack | SS -570.9 ps (4,553 endpoints, TNS -706.9 ns), TT -287.9 ps, FF -147.0 ps | sign-off, run 13 |
-| setup, shift | no negative slack | SS +377.6 ps, TT +562.3 ps, FF +667.4 ps | sign-off, run 13 |
-| hold, func | no negative slack | SS -29.2 ps, TT -46.5 ps, FF -54.6 ps (650 endpoints) | sign-off, run 13 |
-| hold, shift | no negative slack | SS -44.1 ps, TT -46.5 ps, FF -54.6 ps | sign-off, run 13 |
-| clock | port skew 50 ps, slew 60 ps | port skew 138.1 ps at SS, slew 222.8 ps at TT (47 pins) | sign-off, run 13 |
-| clock skew over all `clk` sinks | 50 ps at SS and FF | 134.0 ps at SS, 87.4 ps at FF (placement parasitics) | run 13, own clock report |
-| electrical | no slew, capacitance or fanout miss | 1,708 pins over the slew limit at SS, worst 1,029 ps | sign-off, run 13 |
-| power at full load (workload, TT) | (no limit) | 59.01 mW (estimate, with the macros) | sign-off, run 13 |
-| static IR drop at full load | 2.4% per rail | VDD 1.51%, VSS 1.22% | sign-off, run 13 |
-| static IR drop at 1.25 times full load | 3% per rail | VDD 2.95%, VSS 2.44% (own power of 73.4 mW at full load, scaled) | run 13, `make ir-margin` |
-| idle power / full load | 15% at most | 16.8% | own power check, run 13 routed netlist and SPEF, SS |
-| partial-load power / full load | 40% at most | 37.4% | as above |
-| SRAM enables in the partial and idle runs | none idle, pool only for 3+ planes | 0 violations, RTL and netlist | own SRAM enable check, run 13 |
-| scan shift through every chain | all 16 chains | pass, 12,012 of 12,012 flops | own scan simulation, run 13 netlist |
-| control outputs after reset (Icarus, four-state) | none unknown | pass | own four-state check, run 13 netlist |
-| notch | no cell, wire or pin | routed wires at the inner corner (fail) | own floorplan check, run 13 |
+| bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16; lines 99.5%, branches 98.4%, mutants 90% | sign-off, run 14 |
+| gate-level bench, equivalence | pass | 24 of 24; equal to the RTL and to the synthesized netlist | sign-off, run 14 |
+| synthesized cells | 150,000 at most (sign-off ceiling) | 87,145 | sign-off, run 14 |
+| outline | L, 2:1 box, notch 40% by 50%, from 54% | 266.76 by 133.38 um (35,580.4 um2), notch from (160.056, 66.69) | sign-off, run 14 |
+| utilization | 54% of the L core at the start | 53.6% at synthesis, 64.9% routed | run 14, own design figures |
+| placed cells | four-lane design | 101,952 | sign-off, run 14 |
+| SLVT share | 25% of instances at most | 8.7% | run 14, own design figures |
+| global routing | no overflow | 2,418 overflows (first pass 2,793, 2,133 of them horizontal) | run 14 |
+| detailed routing | no violation | 60,582 after three rounds (12,151 shorts) | sign-off, run 14 |
+| DRC | no class beyond a stock block's | 3,422 markers of 17 rules in the sampled windows | sign-off, run 14 |
+| LVS | clean | 1,273 shorts; opens, ports and wells pass | sign-off, run 14 |
+| setup, func | no negative slack | SS -663.2 ps (3,999 endpoints, TNS -528.1 ns), TT -378.1 ps, FF -216.9 ps | sign-off, run 14 |
+| setup, shift | no negative slack | SS +455.4 ps, TT +613.8 ps, FF +704.3 ps | sign-off, run 14 |
+| hold, func | no negative slack | SS -7.2 ps, TT -42.7 ps, FF -70.9 ps (309 endpoints) | sign-off, run 14 |
+| hold, shift | no negative slack | SS -26.2 ps, TT -42.7 ps, FF -70.9 ps | sign-off, run 14 |
+| clock | port skew 50 ps, slew 60 ps | port skew 44.6 ps func and 46.7 ps shift at SS (pass), slew 122.3 ps at TT (9 pins) | sign-off, run 14 |
+| clock skew over all `clk` sinks | 50 ps at SS and FF | 125.7 ps at SS, 86.8 ps at FF (placement parasitics) | run 14, own clock report |
+| electrical | no slew, capacitance or fanout miss | 1,221 pins over the slew limit at SS, worst 960 ps; one output at 25.0 fF against 23.04 fF | sign-off, run 14 |
+| power at full load (workload, TT) | (no limit) | 59.10 mW (estimate, with the macros) | sign-off, run 14 |
+| static IR drop at full load | 2.4% per rail | VDD 1.47%, VSS 1.38% | sign-off, run 14 |
+| static IR drop at 1.25 times full load | 3% per rail | VDD 2.89%, VSS 2.81% (own power of 74.0 mW at full load, scaled) | run 14, `make ir-margin` |
+| idle power / full load | 15% at most | 17.6% | own power check, run 14 routed netlist and SPEF, SS |
+| partial-load power / full load | 40% at most | 36.6% | as above |
+| SRAM enables in the partial and idle runs | none idle, pool only for 3+ planes | 0 violations, RTL and netlist (12,352 and 1,824 accesses) | own SRAM enable check, run 14 |
+| scan shift through every chain | all 16 chains | pass, 12,012 of 12,012 flops | own scan simulation, run 14 netlist |
+| control outputs after reset (Icarus, four-state) | none unknown | pass | own four-state check, run 14 netlist |
+| notch | no cell, wire or pin | wires of four nets at the inner corner (fail) | own floorplan check, run 14 |
 | second build of the views | the same files | from the same database: the same 14 files (SPEF but for the date line); from a clean rebuild: GDS, SPEF, Liberty, SDC and power report differ | run 13, `make compare-views` after commit 7d1c2f6, and run 13 against run 12 |
 
 The SRAM and power figures rest on the kit's abstract memories and are
@@ -84,7 +86,7 @@ estimates.
 Closed:
 
 - Specification, interface, floorplan and clocking, integration notes and the
-  design review tables (`doc/`), with the closure findings C1 to C16.
+  design review tables (`doc/`), with the closure findings C1 to C19.
 - Full RTL of every unit at full size, **second freeze at commit 946bcdf**:
   `BLEND_LANES` = 4, the plan's count, which the requirements' blend rate
   needs, and a registered copy of the core reset in every unit. The minimum
@@ -95,8 +97,9 @@ Closed:
 - The testbench's throughput ideals follow the requirements, and a directed
   check holds single-fragment blends to one quad a cycle.
 - Power grid: M8 and M9 meshes, a macro grid and a bump array placed from the
-  outline; static drop 1.51% at full load.
-- Partial-load power ratio: 37.4% with four lanes.
+  outline.
+- Partial-load power ratio: 36.6% with four lanes.
+- Port-register skew: 46.7 ps against 50 ps since run 14.
 - The flow from synthesis to GDS and views under one `make signoff`, and
   release 1.0 from it (tag `v1.0`, not signed off), rebuilt from a clean
   checkout in one command (run 13).
@@ -104,33 +107,28 @@ Closed:
   session of its own, since extraction rewrites the routed wires, and it
   reroutes every net whose terminals changed (run 13 record).
 
-Open (run 13, each in `signoff/pending` where sign-off judges it):
+Open (run 14, each in `signoff/pending` where sign-off judges it):
 
-- Routing: global routing overflows 30,484 times. Of the first pass's
-  overflow 84% is horizontal: over the macros, where only M6 runs, the
-  staging buffer's bus and the plane 1 and pool buses cross to fill and read
-  registers that the placer put in the gap between the macro groups, and in
-  the notch nets detour round the inner corner. Six floorplans have been
-  judged (run 10, run 11, trials 11b, 12a, 12b and 12c); a plan that keeps
-  the fill registers beside the staging buffer is untried. DRC, LVS and the
-  wires in the notch follow from it.
-- Timing: setup -570.9 ps at SS on the detoured wires; hold -54.6 ps at FF,
-  with no hold repair after global routing.
-- The ECO stage routes, but on run 12's database its reroute of 3,683 nets
-  added 58 mm of wire and setup fell to -1,361.6 ps while hold met at SS and
-  TT (run 13b). Hold repair alone, with the port nets kept as routed (run
-  13d), met functional hold at every corner for 4.5 ps of setup, but the
-  slew misses (1,816 pins, worst 1,641 ps) and LVS shorts (1,168) grew, so it
-  stays off the path to GDS until routing converges.
-- Clocks: the free flops' branch comes out late (port skew 138.1 ps), and
-  clock slew reaches 222.8 ps at TT.
-- Slew: 1,708 pins at SS, since the flow leaves slew repair to the ECO.
-- Idle power ratio 16.8% against 15%: of 5.67 mW idle, 2.43 mW is the
-  clock tree and 2.58 mW logic.
-- Reproducibility: a clean rebuild's detailed routing differs from the
-  release's (the databases already differ in a few bytes after the scan
-  stitching), so its GDS, SPEF and Liberty do too. A second build from
-  the same database gives the same views.
+- Routing: global routing leaves 2,418 overflows, at the inner corner, over
+  `plane1_hi` and `pool2_lo` (the pool macros' read data runs west to the L2
+  write-back gates) and a few in the notch. Detailed routing, bounded to
+  three rounds, leaves 60,582 violations, and its count was still falling
+  after the second round. DRC, LVS and the wires in the notch follow from
+  it.
+- Setup: -663.2 ps at SS on the path from the intake, now under the notch's
+  south edge, to the tags in the short arm, through an undersized gate on a
+  long net. The flow leaves slew repair after routing to the ECO.
+- Hold: -70.9 ps at FF on the staging buffer's write data, whose clock runs
+  through one long trunk from the root (175 ps at FF on routing parasitics);
+  no hold repair runs after global routing, and the ECO is off the path to
+  GDS.
+- Clock slew 122.3 ps at TT on 9 pins.
+- Slew: 1,221 pins at SS.
+- Idle power ratio 17.6% against 15%: the clock tree fell from 2.43 to
+  2.25 mW without the dummy loads, but logic rose from 2.58 to 3.16 mW.
+- Reproducibility: a clean rebuild's detailed routing differed from the
+  release's in run 13, so its GDS, SPEF and Liberty did too. A second build
+  from the same database gives the same views.
 
 ## Use
 
@@ -144,7 +142,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (as
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement, `signoff --early` on its database, and the floorplan check |
-| `make final` | synthesis to the filled, routed database in `build/rop_slice` (`THREADS` sets the thread count); detailed routing alone, bounded to three rounds, took 63 minutes with 12 threads in run 13; the ECO stage (`make eco`, off the path to GDS) repairs slew, setup and hold on the extracted wires (`ECO_REPAIRS` picks them) and routes the nets that it touched |
+| `make final` | synthesis to the filled, routed database in `build/rop_slice` (`THREADS` sets the thread count); detailed routing alone, bounded to three rounds, took 48 minutes with 12 threads in run 14; the ECO stage (`make eco`, off the path to GDS) repairs slew, setup and hold on the extracted wires (`ECO_REPAIRS` picks them) and routes the nets that it touched |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/rop_slice/views`: GDS, LEF with the notch obstructed, Liberty and SPEF for SS, TT and FF, the netlist with and without fill and taps, the SDC of each mode, the grid description and the power report |
 | `make compare-views` | a second build of the views from the same database in a fresh folder, compared file by file |
 | `make signoff` | everything above, then the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
@@ -153,7 +151,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (as
 | `make clock-report`, `make design-figures CHECK_DB=final.odb` | clock arrival at every sink and the gates' distance to their loads; utilization of the L and the SLVT share |
 | `make model` | both protocol models |
 
-`.ci/run` calls `make ci`, which passed in 851 s on a clean clone of commit
-59b7df9 with an empty HOME and environment and `THREADS=8`, beside a flow
-run. A stage of the flow is redone when the content of one of its inputs
+`.ci/run` calls `make ci`, which passed in 1,364 s on a clean clone of
+commit e70e5c9 with an empty HOME and environment and `THREADS=3`, beside a
+flow run (851 s with `THREADS=8` on 59b7df9). A stage of the flow is redone when the content of one of its inputs
 changes, and each stage writes its own database under `build/rop_slice`.
