@@ -128,8 +128,12 @@ minimum delay of 0 ps at their clock's mean arrival; on run 13's database
 after the repairs the flow then reads -59.1 ps at ``scan_in[0]``.
 
 Run 14 is one ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` on a clone
-of commit e70e5c9, with ``build/`` on a cache folder. Global placement gave
-trial 14F's database but for the blockage's flag, one byte.
+of commit e70e5c9, with ``build/`` on a cache folder. The clone and its
+folder were those of the first attempt, and every stage ran again from
+synthesis on, since ``flow/config.tcl`` had changed. It took 12,582 s and
+exited with an error, as run 13 did, because the project's own idle-ratio and
+floorplan checks miss. Global placement gave trial 14F's database but for the
+blockage's flag, one byte.
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,11 @@ The block is **not signed off**. Release 1.0 is tag `v1.0` on commit
 moved on from it: run 14 is one `make signoff THREADS=12
 SIGNOFF_FLAGS=--record` on a clone of commit e70e5c9, with `build/` on a
 cache folder, and it ended **SIGNOFF OPEN** (not signed off) with the same 23
-check groups passing. Routing, DRC, LVS, slack, clocks and electrical are
+check groups passing. The make target itself fails, as in run 13, on the
+project's own checks that miss (the idle ratio and the notch). The clone was
+that of a first attempt that stopped in detailed placement; every stage ran
+again, from synthesis on, since `flow/config.tcl` had changed (run 14
+record). Routing, DRC, LVS, slack, clocks and electrical are
 open, each in `signoff/pending` with its cause. Run 14's floorplan puts every
 quad pin on the notch's south edge and keeps logic out of the gap between the
 macro groups and out of the pin channels, and global routing's overflow fell
@@ -34,7 +38,7 @@ e70e5c9 change documents and records only.
 The ECO stage (`make eco`) routes but stays off the path to GDS: on run 12's
 database its full repair detoured and setup fell to -1,361.6 ps (run 13b),
 and hold repair alone met functional hold at every corner but raised the
-slew misses and shorts (run 13d). It has not been run on run 14's database.
+slew misses and shorts (run 13d). On run 14's database see its record.
 
 ## Targets and results
 
