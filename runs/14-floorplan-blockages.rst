@@ -277,5 +277,14 @@ The SLVT share rose from 3.6% to 8.7% in the setup repairs. Whether the
 SLVT cells' leakage accounts for the rise of the idle logic power was not
 measured.
 
-Not done: the hold-only ECO on run 14's routed database, a detailed routing
-with more than three rounds, and a second clean build of run 14.
+Run 14b took a copy of run 14's routed database through ``make eco
+ECO_REPAIRS=hold`` at commit e70e5c9 (2,182 s with 12 threads, extraction
+included). On its own extraction the flow read exactly sign-off's figures
+(setup -663.18 ps, hold -70.91 ps). Hold repair took hold to -4.32 ps on the
+flow's estimate, with setup unchanged and 2,704 cells added or changed, and
+the ECO's one round of detailed routing over 4,211 nets ended with 124,889
+violations against the routed database's 61,269. So the ECO stays off the
+path to GDS, and run 14b was not taken through sign-off.
+
+Not done: a detailed routing with more than three rounds, and a second
+clean build of run 14.

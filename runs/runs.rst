@@ -194,5 +194,15 @@ the stage reached and the parasitics of each figure.
      - 2,418
      - 60,582 router violations; 3,422 DRC markers
      - 14,221.9 of cells
+   * - 14b
+     - as 14, run 14's routed database, ECO of e70e5c9 with hold repair alone
+     - ECO rerouted in one round; not taken further
+     - -663.2 ps (ECO's extraction, before and after)
+     - -546.4 ns
+     - not judged
+     - -4.3 ps (ECO estimate)
+     - 2,418 before the ECO
+     - 124,889 router violations after the ECO's round
+     -
 
 CI runs ``make ci`` on every landing; its last run is given in the README.

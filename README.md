@@ -38,7 +38,10 @@ e70e5c9 change documents and records only.
 The ECO stage (`make eco`) routes but stays off the path to GDS: on run 12's
 database its full repair detoured and setup fell to -1,361.6 ps (run 13b),
 and hold repair alone met functional hold at every corner but raised the
-slew misses and shorts (run 13d). On run 14's database see its record.
+slew misses and shorts (run 13d). On run 14's database hold repair alone
+took hold to -4.3 ps on the flow's estimate, but its one round of detailed
+routing left 124,889 violations against 61,269 (run 14b, not taken through
+sign-off).
 
 ## Targets and results
 
