@@ -384,7 +384,9 @@ including two older cases of the register port and the intake.
        port nets kept as routed (run 13d), met functional hold at every
        corner for 4.5 ps of setup, but raised the slew misses (1,816 pins,
        worst 1,641 ps) and the LVS shorts (1,168), so the final stage still
-       reads the routed database (run 13 record)
+       reads the routed database (run 13 record). On run 14's database hold
+       repair alone reached -4.3 ps on the flow's estimate, but its round of
+       detailed routing left 124,889 violations against 61,269 (run 14b)
    * - C14
      - The ECO's detailed routing ended with 7,868,160 violations, 27,203
        broken nets and DRT-0206 (run 12).
