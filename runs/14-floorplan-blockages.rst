@@ -18,10 +18,12 @@ color net turned the inner corner on its way there (run 13's routing
 database, the first load of each ``quad_color`` input buffer).
 
 Over the macros only M6 runs horizontally. In run 13 the placer put fill and
-read registers in the gap between the macro groups, level with the macros.
-The L2 port's fill multiplexers drive the pool macros' write data from x = 60
-um, and the L2 write-back gates take their read data at x = 80 um, so the
-pool and plane 1 buses ran along the row at macro height.
+read registers in the gap between the macro groups, level with the macros,
+and the pool and plane 1 buses ran along the row at macro height to reach
+them. Even with the gap blocked (trial 14D), the gates that drive the pool
+macros' write data stand at x = 57 to 71 um and those that take their read
+data at x = 80 to 82 um, next to the L2 pins, so the pool buses still cross
+the west group.
 
 Floorplan trials
 ----------------
@@ -84,10 +86,10 @@ database.
 
 In 14F the overflow left lies at the corner (1,559 in the two 20 um squares
 east of x = 140 um at y = 60 to 80 um), over ``plane1_hi`` (1,185) and over
-``pool2_lo`` (1,751), where the pool macros' read data still runs west to the
-L2 write-back gates. Its setup after placement is a blend lane's own path
-(``g_lane[2].u_blend_lane.result``), whose cells were spread further; the
-repair stage takes it up.
+``pool2_lo`` (1,751), where the pool macros' read data still runs west to
+gates next to the L2 pins. Its worst setup path after placement lies inside
+the blend lanes (``g_lane[2].u_blend_lane.result``), whose cells were spread
+further.
 
 Turning the groups' ends to face the gap (14G) doubled the overflow of 14D,
 as trial 12a had done without the blockages, so the row keeps run 13's

@@ -117,8 +117,8 @@ Closed:
 Open (run 14, each in `signoff/pending` where sign-off judges it):
 
 - Routing: global routing leaves 2,418 overflows, at the inner corner, over
-  `plane1_hi` and `pool2_lo` (the pool macros' read data runs west to the L2
-  write-back gates) and a few in the notch. Detailed routing, bounded to
+  `plane1_hi` and `pool2_lo` (the pool macros' read data runs west to gates
+  next to the L2 pins) and a few in the notch. Detailed routing, bounded to
   three rounds, leaves 60,582 violations, and its count was still falling
   after the second round. DRC, LVS and the wires in the notch follow from
   it.
