@@ -142,8 +142,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(call hashed,scripts/stream_gds.py)
 	@$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/final.def $@ 2> $(BUILD)/logs/stream_gds.log \
 	  || { tail -n 5 $(BUILD)/logs/stream_gds.log; rm -f $@; exit 1; }
 
-$(BUILD)/reports/clock_%.txt: $(BUILD)/cts_repair.odb $(call hashed,scripts/clock_report.tcl $(FUNC_SDC)) $(flow_common)
-	$(call openroad_stage,scripts/clock_report.tcl,clock_report_$*,CORNERS=$* CHECKPOINT=cts_repair.odb)
+# The clock report reads the routed database with the corner's extracted parasitics, those of the views.
+$(BUILD)/reports/clock_%.txt: $(BUILD)/final.odb $(BUILD)/views/rop_slice_%.spef \
+	  $(call hashed,scripts/clock_report.tcl $(FUNC_SDC)) $(flow_common)
+	$(call openroad_stage,scripts/clock_report.tcl,clock_report_$*,CORNERS=$* CHECKPOINT=final.odb \
+	  SPEF=$(BUILD)/views/rop_slice_$*.spef)
 	@cat $@ | head -n 8
 
 $(BUILD)/reports/routed.png: $(BUILD)/final.odb $(call hashed,scripts/layout_image.py)

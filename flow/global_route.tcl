@@ -64,9 +64,22 @@ report_tns
 report_worst_slack -min
 report_electrical global_route
 
-# Slew and capacitance are repaired in the ECO after detailed routing, on extracted wires. Repaired here
-# on routing parasitics (run 11), they took 15 minutes, and the reroute of the 782 new buffers cost
-# 93 ps of setup.
+# electrical on routing parasitics
+# Extraction after detailed routing reads slews well above those on routing parasitics (run 10: 1,739
+# pins over the limit at sign-off against 845 here), so slew and capacitance are repaired with a margin.
+# Run 11 repaired them here (15 minutes; its reroute of 782 new buffers cost 93 ps of setup). Runs 12 to
+# 14 left them to the ECO after detailed routing, which stays off the path to GDS, and their sign-off
+# slew and setup came out worse: run 14's worst setup path at SS has an AOI211x1 driving 31.6 fF at
+# 612 ps of slew, 0.60 ns of the path's 1.92 ns, and this stage already read 634 ps at its input.
+set start [clock seconds]
+repair_design -slew_margin 20 -cap_margin 10
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+puts "repair_design and reroute: [expr {[clock seconds] - $start}] s"
+report_electrical global_route_design
 
 # setup
 # Bounded as in the repair after the tree, because every move re-times both corners and reroutes its
