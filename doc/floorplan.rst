@@ -497,13 +497,23 @@ The macros' clock pins are disconnected before clock tree synthesis and joined
 to the register tree afterwards. The tree builder would otherwise put them on a
 macro tree of their own, balanced apart from the flops that talk to them, and
 the skew would be paid for in hold buffers. Hung directly on a leaf, the long
-wires to the macros loaded one leaf to 371 fF and a 597 ps slew. Each group of
-macros therefore gets a trunk buffer among them, driven from the register tree
-five levels above the nearest leaf, and each macro a buffer of its own beside
-its clock pins. This clocks the macros about 30 ps ahead of the flops' mean at
-SS. Their inputs have 50 ps of hold at every corner and about 40 ps of setup
-slack before the tree, while their read data has over 200 ps, so the macros
-are better early than late.
+wires to the macros loaded one leaf to 371 fF and a 597 ps slew. The macros are
+therefore grouped by unit and by neighbourhood along the row (the west group,
+the pool group and ``u_staging``), and each group gets a trunk buffer at the
+mean of its clock pins and a buffer beside each macro's clock pins. The trunk
+is driven from the ancestor of the nearest ungated leaf that clocks the group
+closest to 30 ps ahead of the flops' mean at SS, and a wire from that ancestor
+longer than 50 um gets a BUFx24 repeater every 50 um. The macro inputs have
+50 ps of hold at every corner, while their read data has over 200 ps of setup
+slack, so the macros are better early than late.
+
+Up to run 14 the trunk was driven from a fixed five levels above the leaf,
+which was the register tree's root in the middle of the block. The staging
+buffer's trunk then hung on a 140 um wire that read 142 ps at FF at sign-off,
+and the macro was clocked 88 ps after the flops that write it (hold -70.9 ps
+at FF). On run 14's placement the present choice clocks the ten macros at 276
+to 293 ps at SS against a flop mean of 310.9 ps, with one repeater on the
+staging buffer's trunk and two on the pool group's.
 
 Before the tree is built, the flops of every clock gate are split by place
 into groups of at most 48, and each group gets its own copy of the gate,
@@ -513,11 +523,26 @@ levels of its own, and the tree builder balanced such branches against the
 free flops with chains of delay buffers, a balance that moved by up to 127 ps
 on the routed wires of one branch. With the copies, the 91 gates of the
 second freeze become 273, each with a branch of one or two levels, and the
-tree builder's latency balancing adds 37 delay buffers in all (run 11). No
+tree builder's latency balancing adds 35 delay buffers in all (run 14). No
 chains of delay cells are added by hand, and the tree carries no
 non-default rules, so its wires stay what the clock estimate assumes from the
-tree to detailed routing. The flow's own clock report gives the arrival at
-every sink, macros included, at SS and at FF.
+tree to detailed routing.
+
+The tree builder balances the gated branches against the ungated register
+tree, whose 210 flops (run 14) lie all over the block, with a chain of its
+root buffer above that tree. In run 14 the chain had five buffers of about
+30 ps at SS, and the ungated flops were clocked 23 ps after the gated ones on
+average before the macros were hung and about 40 ps after once they were, up to
+373 ps against a gated mean of 310 ps. Run 14's worst setup path launched at
+such a flop and was captured 103 ps earlier. The flow therefore takes buffers
+off the top of that chain while the ungated flops' mean arrival is later than
+the gated flops' by more than half a buffer's delay. On run 14's placement
+one buffer came off, and the register skew of ``clk`` fell from 99.1 to
+66.8 ps at SS and from 79.0 to 58.6 ps at FF on placement parasitics.
+
+The flow's own clock report gives the arrival at every sink, macros
+included, at SS and at FF, on the routed database with the corner's
+extracted parasitics.
 
 The clock gates (``rop_clock_gate``) sit at unit level, each placed near its
 loads, and each enable comes from a flop one cycle ahead. A gate's clock
