@@ -386,7 +386,10 @@ including two older cases of the register port and the intake.
        worst 1,641 ps) and the LVS shorts (1,168), so the final stage still
        reads the routed database (run 13 record). On run 14's database hold
        repair alone reached -4.3 ps on the flow's estimate, but its round of
-       detailed routing left 124,889 violations against 61,269 (run 14b)
+       detailed routing left 124,889 violations against 61,269 (run 14b).
+       With the staging buffer's trunk timed (C20), hold on routing
+       parasitics after global routing read -41.6 ps against -110.9 ps, and
+       -54.2 ps at FF at sign-off (run 15)
    * - C14
      - The ECO's detailed routing ended with 7,868,160 violations, 27,203
        broken nets and DRT-0206 (run 12).
@@ -406,7 +409,9 @@ including two older cases of the register port and the intake.
        after placement from 36,990 to 5,392 overflows and the routing stage
        from 30,484 to 2,418 (run 14); what is left lies at the inner corner
        and over ``plane1_hi`` and ``pool2_lo``, where the pool macros' read
-       data runs west, and detailed routing still leaves 60,582 violations
+       data runs west, and detailed routing still leaves 60,582 violations.
+       Run 15, with slew repair in global routing: 2,529 overflows and
+       60,515 router violations
    * - C16
      - A second build of the views from a fresh clone should reproduce them.
      - run 13 (one ``make signoff`` on a clean clone of ``v1.0``) against
@@ -435,7 +440,8 @@ including two older cases of the register port and the intake.
      - changed, open: shift hold at SS went from -44.1 to -26.2 ps (7
        endpoints, ``scan_in[9]``), since the repair after the tree held the
        scan inputs on placement parasitics but no hold repair runs after
-       global routing
+       global routing. Run 15: -29.1 ps at ``scan_in[9]`` and -26.6 ps at
+       ``scan_in[10]``, behind a functional path at -31.3 ps
    * - C19
      - The tree builder hung 972 dummy loads, up to BUFx12 and CKINVDCx10, on
        the leaf nets, and each switches on every clock edge that reaches it
@@ -445,4 +451,63 @@ including two older cases of the register port and the intake.
        gate open); the idle ratio of run 14
      - changed, open: the tree's idle share fell from 2.43 to 2.25 mW, but
        the idle ratio rose to 17.6%, because idle logic power rose from 2.58
-       to 3.16 mW (run 14)
+       to 3.16 mW (run 14). Of those 3.16 mW, 2.02 mW is leakage (sign-off's
+       idle report at SS), much of it in the SLVT cells of the setup
+       repairs. Power recovery on run 14's routing parasitics cut 2.5% of the
+       leakage and took setup TNS from -344 to -739 ns, so it is not used.
+       Run 15: 17.5%
+   * - C20
+     - The staging buffer's clock trunk hung on a 140 um wire from the
+       register tree's root, a fixed five levels above its leaf, which read
+       142 ps at FF at sign-off. The macro was clocked 88 ps after the flops
+       that write it, and its 50 ps input hold failed by 70.9 ps at FF
+       (run 14).
+     - the trunk search of ``flow/cts.tcl`` on run 14's placement (each
+       ancestor of the nearest ungated leaf timed with its trunk built); the
+       own clock report on routed parasitics and sign-off's hold in run 15
+     - fixed: every macro group takes the ancestor that clocks it closest to
+       30 ps ahead of the flops' mean, with a repeater every 50 um. In run 15
+       the staging buffer is clocked at 210.0 ps at FF against a flop mean of
+       211.4 ps (253.3 ps in run 14), and its write data are no longer among
+       the worst hold paths
+   * - C21
+     - The tree builder balanced the gated branches against the ungated
+       register tree with five of its root buffers above that tree, and the
+       210 ungated flops were clocked about 40 ps after the gated ones. Run
+       14's worst setup path launched at one of them and was captured 103 ps
+       earlier.
+     - the tree's own timing at SS on placement parasitics in
+       ``flow/cts.tcl``; the own clock report on routed parasitics (run 15)
+     - changed, open: the flow takes buffers off the top of that chain while
+       the ungated mean is later than the gated mean by more than half a
+       buffer's delay, one in run 15, which balanced the two on placement
+       parasitics. On routed wires the ungated flops are still 24 ps late,
+       and the register skew of ``clk`` is 113.1 ps at SS against 92.5 ps in
+       run 14, so the balance needs a wire estimate closer to the routed one
+   * - C22
+     - Runs 12 to 14 left slew repair after global routing to the ECO,
+       which stays off the path to GDS. Run 14's sign-off found 1,221 pins
+       over the slew limit, and an AOI211x1 driving 31.6 fF took 0.60 ns of
+       its worst setup path.
+     - sign-off's electrical check in run 15
+     - fixed in part: the global routing stage repairs slew and capacitance
+       again, with margins, before its setup repair (631 s); 411 pins at SS
+       in run 15, worst 831 ps
+   * - C23
+     - Global placement spreads the four blend lanes over the short arm,
+       lanes 0 and 3 at its west edge and lane 2 over 75 um along the inner
+       corner, while the plan keeps them together in the short arm's
+       southeast part. The BL2 loop misses setup by 665.5 ps (run 15), and
+       the lanes' gated clock nets carry about 60 um of wire.
+     - ``scripts/lane_cones.tcl`` on run 14's global placement,
+       ``scripts/failing_endpoints.tcl`` and ``scripts/endpoints_by_unit.py``
+       on run 15's global routing; trial 15G
+     - open: a placement region for the lanes' result flops and fan-in
+       cones stopped global placement with GPL-0305, because the placer set
+       the region's target density to -0.29 (run 15 record)
+   * - C24
+     - Most DRC markers, the LVS shorts between ``l2_`` nets and 7,280 of
+       the router's markers lie among the 557 L2 pins on the south edge,
+       M5 pins 0.064 um wide at a 0.128 um step.
+     - sign-off's DRC and LVS and the router's own report in run 15
+     - open: not yet attempted

@@ -107,6 +107,8 @@ Regions
      - it lies between the macros' read data and the blend lanes
    * - short arm, southeast part
      - ``rop_blend_dispatch``, ``rop_blend_lane``, ``rop_blend_collect``
+       (run 14's global placement spreads the lanes over the whole short
+       arm, design review C23)
      - the read-modify-write loop crosses the inner corner once each way
    * - long arm, west part: the south edge and the west edge above it
      - ``u_staging``, ``rop_l2_port``, ``rop_resolve``, L2 pins
@@ -538,7 +540,11 @@ such a flop and was captured 103 ps earlier. The flow therefore takes buffers
 off the top of that chain while the ungated flops' mean arrival is later than
 the gated flops' by more than half a buffer's delay. On run 14's placement
 one buffer came off, and the register skew of ``clk`` fell from 99.1 to
-66.8 ps at SS and from 79.0 to 58.6 ps at FF on placement parasitics.
+66.8 ps at SS and from 79.0 to 58.6 ps at FF on placement parasitics. On
+run 15's routed wires, however, the ungated flops were still 24 ps late, and
+the register skew was 113.1 ps at SS against run 14's 92.5 ps, because the
+ungated tree's long wires are slower routed than on the M5 estimate (run 15
+record).
 
 The flow's own clock report gives the arrival at every sink, macros
 included, at SS and at FF, on the routed database with the corner's

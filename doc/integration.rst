@@ -20,7 +20,9 @@ run records), as named.
 Main after release 1.0 moves ``quad_color`` from the notch's west edge to its
 south edge, next to the other quad pins (pin table below, run 14). Release
 1.0's views still carry the color pins on the west edge, as its LEF shows.
-Run 14's views are built but are not a release.
+The views of runs 14 and 15 are built but are not a release. Run 15 also
+clocks the macros from timed trunks (floorplan chapter, Clocks), which moves
+their insertion delay ahead of the flops' mean.
 
 Outline and notch
 -----------------
@@ -169,7 +171,9 @@ chip's tree ends at the pin.
 
 The insertion delay is the mean clock arrival at the registers, which the
 Liberty views carry in their arcs. Run 10 measured it after hold repair, on
-placement parasitics (flow's clock report):
+placement parasitics, and run 15 on the routed database with each corner's
+extracted parasitics (flow's clock report, spread from the earliest to the
+latest register):
 
 .. list-table::
    :header-rows: 1
@@ -178,22 +182,30 @@ placement parasitics (flow's clock report):
      - corner
      - run 10, mean (spread)
      - run 11, routed
+     - run 15, routed, mean (spread)
    * - ``clk``
      - SS
      - 375.6 ps (336.3 to 417.8 ps)
      - 345.1 ps (sign-off's mean arrival, extracted)
+     - 346.7 ps (308.5 to 421.6 ps)
    * - ``clk``
      - FF
      - 228.1 ps (202.6 to 266.1 ps)
      - 207.4 ps (as above)
+     - 211.4 ps (182.3 to 275.0 ps)
    * - ``reg_clk``
      - SS
      - about 70 ps (69.1 to 70.4 ps)
      - 75.5 ps (as above)
+     - 69.2 ps (66.3 to 71.4 ps)
    * - ``reg_clk``
      - FF
      - about 43 ps (42.5 to 43.8 ps)
      - 48.2 ps (as above)
+     - 43.8 ps (40.6 to 45.9 ps)
+
+In run 15 the macros' clock pins are at 310.9 ps at SS and 196.3 ps at FF
+on average.
 
 Resets
 ------

@@ -204,5 +204,25 @@ the stage reached and the parasitics of each figure.
      - 2,418 before the ECO
      - 124,889 router violations after the ECO's round
      -
+   * - 15
+     - 946bcdf, flow of a2b1e37 (macro trunks chosen by timing, one delay buffer fewer above the ungated flops, slew repair in global routing)
+     - one ``make signoff`` from the tree on, with run 14's placement: routed (three rounds), filled, GDS and views; whole sign-off run (OPEN)
+     - -665.5 ps (SS, extracted)
+     - -487 ns
+     - +455.8 ps
+     - -54.2 ps at FF, 98 endpoints
+     - 2,529
+     - 60,515 router violations; 3,384 DRC markers
+     - 14,386.2 of cells
+   * - 15G
+     - as 15, run 14's scan-ready database, blend lanes in a placement region
+     - global placement stopped with GPL-0305 (the region's target density came out at -0.29)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 CI runs ``make ci`` on every landing; its last run is given in the README.
