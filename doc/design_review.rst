@@ -506,8 +506,9 @@ including two older cases of the register port and the intake.
        cones stopped global placement with GPL-0305, because the placer set
        the region's target density to -0.29 (run 15 record)
    * - C24
-     - Most DRC markers, the LVS shorts between ``l2_`` nets and 7,280 of
-       the router's markers lie among the 557 L2 pins on the south edge,
-       M5 pins 0.064 um wide at a 0.128 um step.
+     - The largest group of DRC markers (926 of 3,384), the LVS shorts
+       between ``l2_`` nets and 7,280 of the router's 39,186 reported
+       markers lie among the 557 L2 pins on the south edge, M5 pins
+       0.064 um wide at a 0.128 um step.
      - sign-off's DRC and LVS and the router's own report in run 15
      - open: not yet attempted

@@ -65,7 +65,7 @@ its record.
 | SLVT share | 25% of instances at most | 7.7% | run 15, own design figures |
 | global routing | no overflow | 2,529 overflows | run 15 |
 | detailed routing | no violation | 60,515 after three rounds (12,253 shorts) | sign-off, run 15 |
-| DRC | no class beyond a stock block's | 3,384 markers of 18 rules in the sampled windows, most among the L2 pins | sign-off, run 15 |
+| DRC | no class beyond a stock block's | 3,384 markers of 18 rules in the sampled windows, 926 of them among the L2 pins | sign-off, run 15 |
 | LVS | clean | 1,285 shorts; opens, ports and wells pass | sign-off, run 15 |
 | setup, func | no negative slack | SS -665.5 ps (3,675 endpoints, TNS -487 ns), TT -363.9 ps, FF -200.3 ps | sign-off, run 15 |
 | setup, shift | no negative slack | SS +455.8 ps, TT +614.2 ps, FF +704.8 ps | sign-off, run 15 |
@@ -121,9 +121,10 @@ Open (run 15, each in `signoff/pending` where sign-off judges it):
 - Routing: global routing leaves 2,529 overflows, at the inner corner, over
   the west macro group and over `pool2_lo` (the pool macros' read data runs
   west to gates next to the L2 pins) and a few in the notch. Detailed
-  routing, bounded to three rounds, leaves 60,515 violations. Most DRC
-  markers and the LVS shorts between `l2_` nets lie among the L2 pins on the
-  south edge. The wires in the notch follow from the overflow.
+  routing, bounded to three rounds, leaves 60,515 violations. The largest
+  group of DRC markers (926 of 3,384) and the LVS shorts between `l2_` nets
+  lie among the L2 pins on the south edge. The wires in the notch follow
+  from the overflow.
 - Setup: -665.5 ps at SS inside blend lane 2's BL2 loop. Global placement
   spreads the four lanes over the short arm (lanes 0 and 3 at its west
   edge), and a placement region for them stopped global placement
