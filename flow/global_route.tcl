@@ -83,13 +83,26 @@ report_electrical global_route_design
 
 # setup
 # Bounded as in the repair after the tree, because every move re-times both corners and reroutes its
-# nets. Hold is left to the ECO after detailed routing, on extracted wires: a hold repair here had not
-# ended after 45 minutes (run 10), nor after 43 minutes with eight threads (run 11).
+# nets.
 repair_setup
 global_connect
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# hold
+# A hold repair here had not ended after 45 minutes on run 10's tree, nor after 43 minutes with eight
+# threads on run 11's. With the macro trunks timed it took 93 s on run 15's database and left 15 of 526
+# endpoints under the margin, and the repair after the tree sees only placement parasitics: run 15 met
+# hold there and missed it by 54.2 ps at FF at sign-off.
+set start [clock seconds]
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_hold.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 
