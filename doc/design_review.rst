@@ -504,7 +504,12 @@ including two older cases of the register port and the intake.
        on run 15's global routing; trial 15G
      - open: a placement region for the lanes' result flops and fan-in
        cones stopped global placement with GPL-0305, because the placer set
-       the region's target density to -0.29 (run 15 record)
+       the region's target density to -0.29 (trial 15G). Stronger timing
+       weights in global placement (trial 15H) took setup after placement
+       from -621.2 to -327.0 ps and made each lane compact, but lanes 0 and
+       3 stayed at the short arm's west edge and global routing after
+       placement rose from 5,392 to 7,863 overflows, so neither is in the
+       flow (run 15 record)
    * - C24
      - The largest group of DRC markers (926 of 3,384), the LVS shorts
        between ``l2_`` nets and 7,280 of the router's 39,186 reported

@@ -286,6 +286,19 @@ area") and stopped with GPL-0305 (diverged), for a region of 4,930 um2 and
 again for one of 3,469 um2. The lanes stay as placed, and the region is not
 in the flow.
 
+Stronger timing weights. Trial 15H ran global placement on the same
+database with net reweighting at six overflow points (0.79 down to 0.15)
+instead of two, and a largest net weight of 5 instead of 1.9
+(``-timing_driven_net_reweight_overflow``, ``-timing_driven_net_weight_max``).
+Setup after placement came out at -327.0 ps against -621.2 ps (TNS -236.2
+against -233.1 ns), and each lane became more compact (lane 2 over y = 101.2
+to 127.9 um against 53.7 to 129.3 um), but lanes 0 and 3 stayed at the short
+arm's west edge (x = 4.0 to 47.0 um), and global routing right after
+placement (``scripts/placement_route_check.tcl``) left 7,863 overflows
+against trial 14F's 5,392, most of them at the inner corner and in the
+column at x = 140 to 160 um over the west macro group's east end. It took
+1,480 s with three threads. It is not in the flow.
+
 Power recovery. ``repair_timing -recover_power 100`` on run 14's
 global-routing database (SS, routing parasitics) took 682 s, changed 369 of
 8,849 SLVT cells and the SS leakage from 3.15 to 3.07 mW, and took setup TNS

@@ -224,5 +224,15 @@ the stage reached and the parasitics of each figure.
      -
      -
      -
+   * - 15H
+     - as 15, run 14's scan-ready database, global placement with reweighting at six overflow points and net weights up to 5
+     - global placement, then global routing (``scripts/placement_route_check.tcl``)
+     - -327.0 ps (SS, placement)
+     - -236.2 ns
+     -
+     -
+     - 7,863 (after placement)
+     -
+     -
 
 CI runs ``make ci`` on every landing; its last run is given in the README.
