@@ -389,7 +389,10 @@ including two older cases of the register port and the intake.
        detailed routing left 124,889 violations against 61,269 (run 14b).
        With the staging buffer's trunk timed (C20), hold on routing
        parasitics after global routing read -41.6 ps against -110.9 ps, and
-       -54.2 ps at FF at sign-off (run 15)
+       -54.2 ps at FF at sign-off (run 15). Hold repair after global
+       routing (5edbad5) took 764 s and met hold at SS and TT at sign-off,
+       -6.7 ps at FF on 5 endpoints, but its 1,124 cells cost the router
+       about 9,300 violations (run 16)
    * - C14
      - The ECO's detailed routing ended with 7,868,160 violations, 27,203
        broken nets and DRT-0206 (run 12).

@@ -234,5 +234,15 @@ the stage reached and the parasitics of each figure.
      - 7,863 (after placement)
      -
      -
+   * - 16
+     - 946bcdf, flow of 5edbad5 (as 15, with hold repair after global routing)
+     - one ``make signoff`` from global routing on, with run 15's placement and tree: routed (three rounds), filled, GDS and views; whole sign-off run (OPEN)
+     - -665.0 ps (SS, extracted)
+     - -504.7 ns
+     - +455.1 ps
+     - -6.7 ps at FF, 5 endpoints; met at SS and TT
+     - 2,529
+     - 69,778 router violations; 4,423 DRC markers
+     - 14,468.2 of cells
 
 CI runs ``make ci`` on every landing; its last run is given in the README.

@@ -32,8 +32,12 @@ gives them repeaters, takes one of the tree builder's delay buffers off the
 ungated flops, and repairs slew again after global routing: the staging
 buffer's hold miss is gone and the slew misses fell from 1,221 to 411 pins,
 but setup is still -665.5 ps at SS, now in the spread blend lanes (run 15
-record). Commits after a2b1e37 change documents, records and analysis
-scripts only.
+record). Commit 5edbad5 adds a hold repair at the end of global routing,
+and run 16 took it from global routing on, with run 15's placement and
+tree: hold is met at SS and TT and misses by 6.7 ps at FF (5 endpoints),
+but the router's violations rose from 60,515 to 69,778 and the DRC markers
+from 3,384 to 4,423 (run 16 record). The table gives run 15's figures, and
+run 16's hold. Commits after 5edbad5 change documents and records only.
 
 The ECO stage (`make eco`) routes but stays off the path to GDS: on run 12's
 database its full repair detoured and setup fell to -1,361.6 ps (run 13b),
@@ -69,8 +73,8 @@ its record.
 | LVS | clean | 1,285 shorts; opens, ports and wells pass | sign-off, run 15 |
 | setup, func | no negative slack | SS -665.5 ps (3,675 endpoints, TNS -487 ns), TT -363.9 ps, FF -200.3 ps | sign-off, run 15 |
 | setup, shift | no negative slack | SS +455.8 ps, TT +614.2 ps, FF +704.8 ps | sign-off, run 15 |
-| hold, func | no negative slack | SS -31.3 ps, TT -45.8 ps, FF -54.2 ps (98 endpoints) | sign-off, run 15 |
-| hold, shift | no negative slack | SS -31.3 ps, TT -45.8 ps, FF -54.2 ps | sign-off, run 15 |
+| hold, func | no negative slack | SS +21.6 ps, TT +12.8 ps, FF -6.7 ps (5 endpoints); run 15: -31.3, -45.8 and -54.2 ps | sign-off, run 16 |
+| hold, shift | no negative slack | SS +21.6 ps, TT +12.6 ps, FF -6.7 ps (6 endpoints) | sign-off, run 16 |
 | clock | port skew 50 ps, slew 60 ps | port skew 38.2 ps at SS (pass), slew 149.1 ps at TT (5 pins) | sign-off, run 15 |
 | clock skew over all `clk` sinks | 50 ps at SS and FF | 121.3 ps at SS, 92.7 ps at FF (routed, extracted) | run 15, own clock report |
 | electrical | no slew, capacitance or fanout miss | 411 pins over the slew limit at SS, worst 831 ps | sign-off, run 15 |
@@ -130,9 +134,10 @@ Open (run 15, each in `signoff/pending` where sign-off judges it):
   edge), and a placement region for them stopped global placement
   (GPL-0305, trial 15G). The MRG and BL1 registers' fan-out to the tags and
   the match unit misses by up to 372 ps on routing parasitics.
-- Hold: -54.2 ps at FF on a path from `tag_color` to the match unit's RDT
-  flops, whose gated branch arrives 106 ps later; no hold repair runs after
-  global routing, and the ECO is off the path to GDS.
+- Hold: -6.7 ps at FF on 5 endpoints from `tag_coverage` to the match
+  unit's RDT flops, whose gated branch arrives late (run 16). The hold
+  repair after global routing that got there cost the router about 9,300
+  violations, and the ECO is off the path to GDS.
 - Clock skew over all `clk` sinks 121.3 ps at SS on routed wires: the
   ungated register tree is slower routed than the estimate that the flow
   balances it on. Clock slew 149.1 ps at TT on 5 pins of blend lane 2.
@@ -142,7 +147,8 @@ Open (run 15, each in `signoff/pending` where sign-off judges it):
   parasitics took setup TNS from -344 to -739 ns for 2.5% of the leakage.
 - Reproducibility: a clean rebuild's detailed routing differed from the
   release's in run 13, so its GDS, SPEF and Liberty did too. A second build
-  from the same database gives the same views. Run 15 was not built twice.
+  from the same database gives the same views. Runs 15 and 16 were not built
+  twice.
 
 ## Use
 
