@@ -84,5 +84,10 @@ RDT flops). The 1,124 cells that the hold repair added cost the router
 about 9,300 violations after its three rounds, 2,000 more shorts and 1,039
 more DRC markers, and setup TNS rose by 17.7 ns.
 
-The project's own checks on run 16 had not finished when the record was
-written, and their figures are not given here. Run 16 was not built twice.
+The project's own checks on run 16: scan shift passes (12,012 of 12,012
+flops), the four-state check passes, the SRAM enables pass on RTL and
+netlist, the idle ratio is 17.9% (fail) and the partial ratio 36.9%, the IR
+drop at 1.25 times full load is 2.94% on VDD and 2.79% on VSS, utilization
+65.7% routed with 7.6% SLVT, and the floorplan check fails on the notch only
+(wires of four nets). The make target exited with an error on those two
+checks, as in run 15. Run 16 was not built twice.
