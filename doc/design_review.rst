@@ -567,7 +567,10 @@ including two older cases of the register port and the intake.
        idle ratio stays above 15% while setup misses. On run 17's database
        a hold path at FF that runs through no swapped cell and past no
        swapped load went from -0.4 to -2.2 ps, and the stage undid every
-       swap (idle ratio 19.1%); why that path lost time was not found
+       swap (idle ratio 19.1%); why that path lost time was not found. In
+       run 18 it moved 41,818 cells and kept 8,136 back, leakage at SS 2.990
+       to 2.580 mW with setup and hold within its 0.5 ps guard, and the idle
+       ratio fell to 17.3%
    * - C27
      - In the idle run the bench drives fresh random data on the quad and
        L2 inputs in every cycle without a valid transfer. Of the idle run's
@@ -592,6 +595,25 @@ including two older cases of the register port and the intake.
      - changed, open: the legalizer may now move a cell up to 60 um (commit
        e09aa67), which placed them. Trial 17S raised the staging buffer by
        8.6 um to give the band more rows, and global routing then left 200
-       overflows against run 17's 13,340 (commit bc5d156); no full run has
-       been made with it
+       overflows against run 17's 13,340 (commit bc5d156). Run 18, the
+       first full run with it: 200 overflows, 63,105 router violations
+       after three rounds against 115,374, with 11,989 of the 39,589
+       markers of the router's report still in the L2 band (x under 60
+       um, y under 20 um)
+   * - C29
+     - Nets that run from the long arm to the tag entries by the inner
+       corner are routed around congested edges at up to three times their
+       span: on the worst path of trial 17S two nets of 94 and 114 um (half
+       perimeter) took 290 and 300 um, and their loads' stages rose from 71
+       and 65 ps to 246 and 209 ps. Setup at SS falls from -96.0 ps after
+       the repairs after the tree to -434.5 ps right after global routing,
+       and the repair on routing parasitics does not buffer them.
+     - ``report_checks`` and ``report_wire_length`` on placement and routing
+       parasitics of trial 17S's database (run 18 record, section Long nets
+       at global routing); trials 18G, 18G3 and 18L
+     - open: preference for failing nets in global routing and a longer
+       setup repair gain 71 and 48 ps, but the incremental reroutes after
+       the repairs give most of it back (trial 18G3: -377.0 ps at the end of
+       the stage against -389.8 ps). Trial 18L also bounds every wire to
+       50 um in the electrical repairs; see the run 18 record
 

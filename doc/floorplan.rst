@@ -231,7 +231,9 @@ to run 17) and with the L2 pins in 53 um of the edge those rows filled to
 93 to 95% of their area, the legalizer after the tree could not place 48
 cells within its default reach, and global routing of run 17 overflowed
 13,340 times there; with the staging buffer at y = 21.6 um global routing
-overflowed 200 times (trial 17S, run 17 record).
+overflowed 200 times (trial 17S, run 17 record, and run 18). Run 18's
+detailed routing still left 11,989 of the router's 39,589 reported markers
+in those rows (x under 60 um, y under 20 um; run 18 record).
 
 Pins
 ----

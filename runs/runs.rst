@@ -345,5 +345,45 @@ the stage reached and the parasitics of each figure.
      - 200
      -
      -
+   * - 18G
+     - as 17S; global routing gives failing nets preference (30% of the nets, derived) and its setup repair ten passes
+     - global routing with its repairs on trial 17S's database after the tree (three threads)
+     - -520.5 ps (SS, routing parasitics; -363.1 ps right after routing)
+     - -338.5 ns
+     -
+     - +10.0 ps
+     - 200
+     -
+     -
+   * - 18G3
+     - as 18G with a second setup repair after the hold repair
+     - as 18G
+     - -377.0 ps (SS, routing parasitics)
+     - -383.0 ns
+     -
+     - +10.0 ps
+     - 200
+     -
+     -
+   * - 18L
+     - as 18G3, and every wire bounded to 50 um in the electrical repairs (6,489 more buffers after placement)
+     - stopped in global routing's repairs (three threads, from run 18's chain-stitched database)
+     - -446.9 ps (SS, routing parasitics, right after routing; -130.1 ps after the repairs after the tree)
+     - -410.8 ns
+     -
+     - -80.1 ps (before hold repair)
+     - 4,054
+     -
+     - 19,525 with macros, after the tree
+   * - 18
+     - 946bcdf, flow of commit bc5d156 (staging buffer raised), clean build of f100564
+     - one clean build: routed (three rounds), filled, GDS and views; whole sign-off run (FAIL on the stale clocks row, then OPEN after commit bc23519); the leakage recovery moved 41,818 cells
+     - -454.4 ps (SS, extracted)
+     - -521.4 ns
+     - +200.9 ps
+     - +0.6 ps at SS, +0.9 ps at FF; met at every corner
+     - 200
+     - 60,373 router violations; 4,336 DRC markers
+     - 14,569.5 of cells
 
 CI runs ``make ci`` on every landing; its last run is given in the README.
