@@ -128,6 +128,32 @@ What changed and why:
 * The IR drop at 1.25 times full load is 2.98 and 2.99% against 3%, up
   from 2.64 and 2.96%; the margin is now 0.01 to 0.02 points.
 
+Cell density at the end of global routing
+-----------------------------------------
+
+``scripts/placement_density.tcl`` on run 18's database after global routing
+(20 um bins, lower left corner of each bin in um, north at the top). The
+percentages are of a full bin, so the top row (13.4 um of rows) and the bins
+from x = 160 um at y = 60 um (6.7 um of rows under the notch) read low:
+
+::
+
+  cell area, percent of the bin
+          0  20  40  60  80 100 120 140 160 180 200 220 240 260
+  120    44  46  47  47  49  51  47  44   .   .   .   .   .   .
+  100    72  73  75  79  78  80  75  75   .   .   .   .   .   .
+   80    78  82  76  74  65  67  75  78   .   .   .   .   .   .
+   60    38  45  80  73  70  81  73  80  27  27  28  26  25   8
+   40     .  15  81  76  86  77  78  55  57  58  82  77  82  29
+   20     .  15  73  38  12   7  10   1   0   0  25  36  36  11
+    0    81  89  81  21   5   1   3   1   1   0   2   1   3   .
+
+Global placement aims at 60% (``place_density``), but after the repairs the
+long arm's middle holds cells at 72 to 86% of its area, with about 300 pins
+per 10 um2, where most of the router's markers outside the L2 band lie.
+The L2 band (x under 60 um, y under 20 um) reads 81 to 89%. Spreading the
+long arm's cells further is an attempt still to be made.
+
 A second build of the same flow
 -------------------------------
 
