@@ -616,4 +616,18 @@ including two older cases of the register port and the intake.
        the repairs give most of it back (trial 18G3: -377.0 ps at the end of
        the stage against -389.8 ps). Trial 18L also bounds every wire to
        50 um in the electrical repairs; see the run 18 record
-
+   * - C30
+     - Global placement places the cells at a uniform 77% of the area they
+       may use, not at the configured 60%: the notch, the macros, the taps
+       and five soft blockages (4,522 um2 of the 22,877 um2 of rows, 2,791
+       um2 of them over the gap between the macro groups) leave 18,772 um2
+       for 13,552 um2 of cells (72.2%), and the placer raises the target
+       (GPL-0302). After the repairs the long arm's middle holds cells at
+       72 to 86% of its area, where most of run 18's router markers
+       outside the L2 band lie.
+     - run 18's global placement log, its blockages read from the
+       chain-stitched database, cell area by 20 um bin after global
+       routing (run 18 record); trial 18D (target 50%: the same placement)
+     - open: ``place_density`` in the flow's configuration has no effect at
+       this outline; room for the cells has to come from the blockages or
+       the repairs' area

@@ -151,8 +151,22 @@ from x = 160 um at y = 60 um (6.7 um of rows under the notch) read low:
 Global placement aims at 60% (``place_density``), but after the repairs the
 long arm's middle holds cells at 72 to 86% of its area, with about 300 pins
 per 10 um2, where most of the router's markers outside the L2 band lie.
-The L2 band (x under 60 um, y under 20 um) reads 81 to 89%. Spreading the
-long arm's cells further is an attempt still to be made.
+The L2 band (x under 60 um, y under 20 um) reads 81 to 89%.
+
+The target of 60% does not act. Global placement's log (run 18) gives a core
+of 35,149.5 um2, fixed instances of 16,377.0 um2 (the notch, the macros, the
+taps and the blockages), movable cells of 13,551.7 um2 and so a utilization
+of 72.2% of the free area; the placer then warns "Target density 0.6000 is
+too low for the available free area" (GPL-0302), places at a uniform 0.73,
+and its timing-driven passes raise that to 0.773. The five soft blockages of
+the floorplan take 4,522.3 um2 of the 22,877.0 um2 of rows (the gap between
+the macro groups under the inner corner 2,791.3 um2, the four pin channels
+1,731.0 um2; read from the chain-stitched database). Trial 18D set the
+target to 50% and gave the same global placement database, byte for byte,
+so it was stopped. Cells therefore start at about 77% of the area they may
+use, and the repairs' buffers raise that to 72 to 86% of whole bins in the
+long arm. Room for the cells would have to come from the blockages or from
+the repairs' area, not from the target.
 
 A second build of the same flow
 -------------------------------

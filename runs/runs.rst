@@ -375,6 +375,16 @@ the stage reached and the parasitics of each figure.
      - 4,054
      -
      - 19,525 with macros, after the tree
+   * - 18D
+     - as 18 with the placement target at 50% instead of 60%
+     - global placement (12 threads), stopped: the placer raised the target to 0.73 and 0.773 either way (GPL-0302) and wrote the same database as run 18, byte for byte
+     - -378.9 ps (SS, placement, as run 18)
+     - -247.7 ns
+     -
+     -
+     -
+     -
+     -
    * - 18
      - 946bcdf, flow of commit bc5d156 (staging buffer raised), clean build of f100564
      - one clean build: routed (three rounds), filled, GDS and views; whole sign-off run (FAIL on the stale clocks row, then OPEN after commit bc23519); the leakage recovery moved 41,818 cells

@@ -94,7 +94,7 @@ estimates.
 Closed:
 
 - Specification, interface, floorplan and clocking, integration notes and the
-  design review tables (`doc/`), with the closure findings C1 to C29.
+  design review tables (`doc/`), with the closure findings C1 to C30.
 - Full RTL of every unit at full size, **second freeze at commit 946bcdf**:
   `BLEND_LANES` = 4, the plan's count, which the requirements' blend rate
   needs, and a registered copy of the core reset in every unit. The minimum
@@ -130,7 +130,10 @@ Open (run 18, each in `signoff/pending` where sign-off judges it):
   DRC 4,336 markers and LVS 1,369 shorts. Of the 39,589 markers of the
   router's report, 11,989 lie in the L2 band south of the staging buffer
   and most of the rest in the standard-cell area of the long arm's middle,
-  89% of them on M2 to M4.
+  89% of them on M2 to M4, where cells fill 72 to 86% of the area after the
+  repairs. Global placement already places at a uniform 77% of the area
+  that the notch, macros and soft blockages leave (the configured 60% has
+  no effect, trial 18D; design review C30).
 - Setup: -454.4 ps at SS, from `mat_valid` to `cmd_block[4]`, TNS
   -521.4 ns over 3,750 endpoints; -228.1 ps at TT, -114.3 ps at FF. Setup
   reads -96.0 ps after the repairs after the tree and -434.5 ps right after
