@@ -629,5 +629,8 @@ including two older cases of the register port and the intake.
        chain-stitched database, cell area by 20 um bin after global
        routing (run 18 record); trial 18D (target 50%: the same placement)
      - open: ``place_density`` in the flow's configuration has no effect at
-       this outline; room for the cells has to come from the blockages or
-       the repairs' area
+       this outline. Without the gap blockage (trial 18B) the placer holds
+       62.9% of the free area, but global routing right after placement
+       overflows 4,830 times against 272 (trial 18P), by the west macro
+       group's east end and at the inner corner, so the blockage stays;
+       room for the cells has to come from elsewhere

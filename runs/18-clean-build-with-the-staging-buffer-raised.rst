@@ -168,6 +168,32 @@ use, and the repairs' buffers raise that to 72 to 86% of whole bins in the
 long arm. Room for the cells would have to come from the blockages or from
 the repairs' area, not from the target.
 
+Trial 18B takes the gap blockage out (``gap_blockage`` 0) and was judged by
+global routing right after global placement (``scripts/placement_route_check.tcl``,
+12 threads), against the same check on run 18's placement (trial 18P, three
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 18's placement (18P)
+     - no gap blockage (18B)
+   * - free area held by cells; placer's final target
+     - 72.2%; 0.773
+     - 62.9%; 0.673
+   * - setup after global placement (SS, placement parasitics)
+     - -378.9 ps, TNS -247.7 ns
+     - -435.8 ps, TNS -290.9 ns
+   * - overflow after placement; wire length
+     - 272; 1,308,129 um
+     - 4,830; 1,440,778 um
+
+Without the blockage 3,701 of 4,830 overflows lie in the 20 um bins at
+x = 120 to 140 um and y under 40 um, by the west macro group's east end, and
+946 at the inner corner (x = 140 to 180 um, y = 60 to 80 um); with it, the
+most is 84 under the quad pins at x = 200 to 220 um. The blockage stays.
+
 A second build of the same flow
 -------------------------------
 

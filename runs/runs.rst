@@ -385,6 +385,26 @@ the stage reached and the parasitics of each figure.
      -
      -
      -
+   * - 18P
+     - run 18's placement
+     - global routing right after global placement (three threads)
+     - -378.9 ps (SS, placement)
+     - -247.7 ns
+     -
+     -
+     - 272
+     -
+     -
+   * - 18B
+     - as 18 without the soft blockage over the gap between the macro groups
+     - global routing right after global placement (12 threads)
+     - -435.8 ps (SS, placement)
+     - -290.9 ns
+     -
+     -
+     - 4,830
+     -
+     -
    * - 18
      - 946bcdf, flow of commit bc5d156 (staging buffer raised), clean build of f100564
      - one clean build: routed (three rounds), filled, GDS and views; whole sign-off run (FAIL on the stale clocks row, then OPEN after commit bc23519); the leakage recovery moved 41,818 cells

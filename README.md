@@ -133,7 +133,9 @@ Open (run 18, each in `signoff/pending` where sign-off judges it):
   89% of them on M2 to M4, where cells fill 72 to 86% of the area after the
   repairs. Global placement already places at a uniform 77% of the area
   that the notch, macros and soft blockages leave (the configured 60% has
-  no effect, trial 18D; design review C30).
+  no effect, trial 18D; design review C30). Without the soft blockage over
+  the gap between the macro groups, global routing right after placement
+  overflows 4,830 times against 272 (trials 18B and 18P), so it stays.
 - Setup: -454.4 ps at SS, from `mat_valid` to `cmd_block[4]`, TNS
   -521.4 ns over 3,750 endpoints; -228.1 ps at TT, -114.3 ps at FF. Setup
   reads -96.0 ps after the repairs after the tree and -434.5 ps right after
