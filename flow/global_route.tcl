@@ -53,7 +53,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+# Failing nets get preference in the congestion passes, and resistance-aware layer assignment moves their
+# long wires up to the less resistive layers. The share is that of the drivers with negative slack at this
+# point in run 18 (30,435 of 103,228). Every incremental reroute below is given both again, since it
+# otherwise reassigns the repaired nets without them: on run 18's tree, setup at SS after the slew repair
+# read -411.6 ps without either, -438.7 ps with them on the first route only and -239.7 ps with them on
+# every route (trials 19A and 19F).
+set timing_routing {-resistance_aware -critical_nets_percentage 30}
+global_route -congestion_iterations 10 -allow_congestion -verbose {*}$timing_routing \
   -congestion_report_file $reports/congestion_global_route.rpt
 
 # The scan enable is left free, as in the repair after the tree.
@@ -78,7 +85,7 @@ global_route -start_incremental
 # as after the tree (flow/cts_repair.tcl)
 set legalize_displacement_um 60
 detailed_placement -max_displacement $legalize_displacement_um
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
+global_route -end_incremental {*}$timing_routing -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 puts "repair_design and reroute: [expr {[clock seconds] - $start}] s"
 report_electrical global_route_design
@@ -90,7 +97,7 @@ repair_setup
 global_connect
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement_um
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
+global_route -end_incremental {*}$timing_routing -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
 # hold
@@ -104,7 +111,7 @@ puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
 global_connect
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement_um
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_hold.rpt
+global_route -end_incremental {*}$timing_routing -allow_congestion -congestion_report_file $reports/congestion_repair_hold.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 
