@@ -611,11 +611,16 @@ including two older cases of the register port and the intake.
      - ``report_checks`` and ``report_wire_length`` on placement and routing
        parasitics of trial 17S's database (run 18 record, section Long nets
        at global routing); trials 18G, 18G3 and 18L
-     - open: preference for failing nets in global routing and a longer
-       setup repair gain 71 and 48 ps, but the incremental reroutes after
-       the repairs give most of it back (trial 18G3: -377.0 ps at the end of
-       the stage against -389.8 ps). Trial 18L also bounds every wire to
-       50 um in the electrical repairs; see the run 18 record
+     - changed, open: preference for failing nets in global routing and a
+       longer setup repair gain 71 and 48 ps, but the incremental reroutes
+       after the repairs give most of it back (trial 18G3: -377.0 ps at the
+       end of the stage against -389.8 ps). Trial 18L also bounds every wire
+       to 50 um in the electrical repairs; see the run 18 record. From
+       commit c7a603e every route and reroute of the stage gives the 30%
+       failing nets preference and assigns layers by resistance: -247.3 ps
+       at the end of the stage on run 18's tree (trial 19F, run 19). After
+       detailed routing run 19 reads -386.8 ps against run 18's -454.2 ps
+       on the leakage recovery's own timing (C31)
    * - C30
      - Global placement places the cells at a uniform 77% of the area they
        may use, not at the configured 60%: the notch, the macros, the taps
@@ -634,3 +639,21 @@ including two older cases of the register port and the intake.
        overflows 4,830 times against 272 (trial 18P), by the west macro
        group's east end and at the inner corner, so the blockage stays;
        room for the cells has to come from elsewhere
+   * - C31
+     - Resistance-aware layer assignment in global routing moves many
+       nets, not only the failing ones, up to M5 to M7, and each of them
+       takes a via stack through M2 to M4 in the dense long arm. In run 19
+       the detailed router placed 1,778,804 vias against 1,579,278 in run
+       18 (M4 to M5 201,965 against 124,150, M6 to M7 83,064 against
+       21,983) and ended at 92,785 violations after three rounds against
+       63,105, with M4's end-of-line keep-out markers at 16,582 against
+       9,591. Of the 142 ps gained at the end of global routing, 67 ps
+       remain after detailed routing, and hold reads -1.5 ps before the
+       leakage recovery.
+     - detailed routing logs of runs 18 and 19 (violations by layer, vias
+       by layer); the leakage recovery's timing before and after
+     - open: the assignment has no share or layer bound of its own in
+       this version of the router. Next attempts: give the resistance-aware
+       pass only the failing nets (the first route alone was not enough,
+       trial 19A), or raise the capacity reductions on M4 to M6 so that the
+       router pays for the via stacks

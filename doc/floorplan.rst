@@ -337,6 +337,16 @@ report fewer overflows than the detailed router could realize. The first
 plan for run 11 (0.5, 0.4, 0.25 and 0.2) left 86,590 overflows right after
 placement (trial 11a).
 
+Global routing gives the failing nets preference in its congestion passes
+and assigns their layers by wire resistance, so that their long wires go up
+to the less resistive layers. Both apply to the first route and to every
+incremental reroute after the repairs, since a reroute without them
+reassigns every net that a repair touched. The failing nets are taken as
+30% of the nets, the share of drivers with negative slack after the repairs
+after the tree in run 18 (30,435 of 103,228). On run 18's tree, setup at SS
+at the end of global routing went from -389.8 to -247.3 ps with the same
+200 overflows (trials 19A to 19F, run 19 record).
+
 Power grid
 ----------
 

@@ -415,5 +415,95 @@ the stage reached and the parasitics of each figure.
      - 200
      - 60,373 router violations; 4,336 DRC markers
      - 14,569.5 of cells
+   * - 19D
+     - run 18's database after global routing, flow of commit bc5d156
+     - detailed routing, extraction, leakage recovery, final and GDS again from run 18's global-routing database (12 threads, in a folder of its own)
+     - -454.4 ps (SS, the leakage recovery's own timing; as run 18)
+     - -522.0 ns
+     -
+     - +0.6 ps (as run 18)
+     -
+     - 63,105 router violations (as run 18)
+     - routed, leakage-recovered and final databases, DEF and netlist byte for byte as run 18's; SPEF and GDS differ only in their date fields
+   * - 19A
+     - run 18's tree; global routing with resistance-aware layer assignment on the first route only
+     - global routing's setup repair (one thread), stopped
+     - -298.2 ps (SS, routing parasitics; -234.8 ps right after routing, -438.7 ps after the slew repair's reroute)
+     - -304.0 ns
+     -
+     - -11.3 ps (before hold repair)
+     - 196
+     -
+     -
+   * - 19B
+     - as 19A with the CUGR router in place of FastRoute
+     - stopped in the slew repair's reroute (RSZ-0074, a route tree without one of its pins)
+     - -617.6 ps (SS, right after routing)
+     - -416.7 ns
+     -
+     -
+     - 95,691 (wire overflow)
+     -
+     -
+   * - 19C
+     - as 19A with preference for the 30% failing nets on the first route
+     - global routing's setup repair (one thread), stopped
+     - -526.5 ps (SS; -187.3 ps right after routing)
+     - -277.0 ns
+     -
+     - -8.2 ps (before hold repair)
+     - 200
+     -
+     -
+   * - 19E
+     - as 19A, with resistance-aware assignment on every incremental reroute too
+     - global routing with its repairs (one thread)
+     - -311.4 ps (SS, routing parasitics; -240.5 ps after the slew repair)
+     - -250.6 ns
+     -
+     - +10.0 ps
+     - 196
+     -
+     - 18,501 with macros
+   * - 19F
+     - as 19E with preference for the 30% failing nets on every route (commit c7a603e)
+     - global routing with its repairs (one thread)
+     - -247.3 ps (SS, routing parasitics; -239.7 ps after the slew repair, -158.3 ps after the setup repair)
+     - -126.6 ns
+     -
+     - +9.9 ps
+     - 200
+     -
+     - 18,509 with macros
+   * - 19H
+     - as 19F with a second setup repair after the hold repair
+     - global routing with its repairs (one thread)
+     - -206.4 ps (SS, routing parasitics)
+     - -127.9 ns
+     -
+     - +9.9 ps
+     - 200
+     -
+     - 18,513 with macros
+   * - 19P
+     - as 18 with global placement's timing-driven buffering kept virtual (``-keep_resize_below_overflow 0``), global routing as 19F
+     - global routing's setup repair (two threads), stopped
+     - -228.7 ps (SS, routing parasitics; -392.6 ps right after routing; -177.4 ps after the repair after placement, against -63.0 ps)
+     - -303.1 ns
+     -
+     - -25.2 ps (before hold repair)
+     - 6,115
+     -
+     - 16,104 with macros after placement (17,059), 17,615 after the tree's repairs (18,411)
+   * - 19
+     - 946bcdf, flow of commit c7a603e (timing-driven global routing), clean build
+     - one clean build: routed (three rounds), filled, GDS and views; whole sign-off run (OPEN); the leakage recovery moved 43,202 cells
+     - -386.6 ps (SS, extracted; TT -136.9 ps, FF +1.7 ps)
+     - -371.5 ns
+     - +191.1 ps
+     - -0.95 ps at SS, -0.09 ps at FF (one endpoint)
+     - 200
+     - 81,779 router violations; 7,417 DRC markers
+     - 14,548.6 of cells
 
 CI runs ``make ci`` on every landing; its last run is given in the README.
