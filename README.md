@@ -184,8 +184,8 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (as
 | `make clock-report`, `make design-figures CHECK_DB=final.odb` | clock arrival at every sink and the gates' distance to their loads; utilization of the L and the SLVT share |
 | `make model` | both protocol models |
 
-`.ci/run` calls `make ci`, which passed in 731 s on a clean clone of
-commit b4394b0 with an empty HOME and environment and `THREADS=8`; the flow
-is unchanged since commit bc5d156, and later commits change records and
+`.ci/run` calls `make ci`, which passed in 618 s on a clean clone of
+commit 873a834 with an empty HOME and environment and `THREADS=12`; the flow
+is unchanged since commit c7a603e, and later commits change records and
 documents only. A stage of the flow is redone when the content of one of its inputs
 changes, and each stage writes its own database under `build/rop_slice`.
