@@ -34,8 +34,9 @@ violations rose to 81,779 (60,373) and DRC markers to 7,417 (4,336). LVS
 shorts fell to 1,304 (1,369). Hold now misses at one scan-input path by
 0.95 ps at SS (+0.6 ps in run 18). The idle ratio is 17.1% (17.3%, still over
 15%). Every stage of the flow to GDS repeats byte for byte at a pinned thread
-count: detailed routing and the later stages were built twice from run 18's
-database (trial 19D), and the earlier stages were already shown to repeat.
+count, the SPEF and GDS but for their date fields: detailed routing and the
+later stages were built twice from run 18's database (trial 19D), and the
+earlier stages were already shown to repeat.
 The table gives run 19's figures. The commits after c7a603e change documents
 and records only.
 
