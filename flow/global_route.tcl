@@ -115,6 +115,19 @@ global_route -end_incremental {*}$timing_routing -allow_congestion -congestion_r
 check_placement -verbose
 estimate_parasitics -global_routing
 
+# setup again after hold
+# The hold repair's buffers and the reroute around them cost setup: on run 18's tree, with the routing
+# options above, setup at SS went from -158.3 ps after the setup repair to -247.3 ps after the hold repair
+# (trial 19F). A second bounded setup repair after it took the stage's end to -206.4 ps and TNS
+# -127.9 ns, with hold still +9.9 ps (trial 19H).
+repair_setup
+global_connect
+global_route -start_incremental
+detailed_placement -max_displacement $legalize_displacement_um
+global_route -end_incremental {*}$timing_routing -allow_congestion -congestion_report_file $reports/congestion_repair_setup2.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
 # ASAP7's technology LEF has no antenna rules and the kit no diode cell, so antennas are only checked.
 check_antennas -report_file $reports/antenna_global_route.rpt
 
