@@ -46,7 +46,7 @@ define openroad_stage
 endef
 
 .PHONY: synth floorplan pdn scan global_place scan_stitch repair place timing image check-floorplan \
-	ci ci-place design-figures macro-libs cts scan_order cts_repair global_route route eco vt_recover final gds views clock-report signoff
+	ci ci-place design-figures macro-libs cts scan_order cts_repair global_route route eco vt_recover hold_eco final gds views clock-report signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -65,6 +65,7 @@ global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 vt_recover: $(BUILD)/vt_recover.odb
+hold_eco: $(BUILD)/hold_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 clock-report: $(BUILD)/reports/clock_SS.txt $(BUILD)/reports/clock_FF.txt
@@ -138,11 +139,17 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef \
 
 # Leakage recovery: cells with setup slack to spare move one threshold step up on the routed wires, with
 # the same outlines and pins, so nothing is rerouted (flow/vt_recover.tcl).
-$(BUILD)/vt_recover.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef $(call hashed,flow/vt_recover.tcl) $(flow_common)
+$(BUILD)/vt_recover.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef $(call hashed,flow/vt_recover.tcl flow/vt_steps.tcl) $(flow_common)
 	$(call openroad_stage,flow/vt_recover.tcl,vt_recover,CORNERS="SS FF" SPEF_FILE=$(BUILD)/routed.spef)
 	@grep -E "^(before|after|leakage at|[0-9]+ cells moved)" $(BUILD)/logs/vt_recover.log
 
-$(BUILD)/final.odb: $(BUILD)/vt_recover.odb $(call hashed,flow/final.tcl) $(flow_common)
+# Hold repair by threshold swaps on the routed wires: a data cell on a path under the hold target slows
+# one step, so nothing is rerouted (flow/hold_eco.tcl).
+$(BUILD)/hold_eco.odb: $(BUILD)/vt_recover.odb $(BUILD)/routed.spef $(call hashed,flow/hold_eco.tcl flow/vt_steps.tcl) $(flow_common)
+	$(call openroad_stage,flow/hold_eco.tcl,hold_eco,CORNERS="SS FF" SPEF_FILE=$(BUILD)/routed.spef)
+	@grep -E "^(before|after|round|endpoints under|[0-9]+ cells slowed)" $(BUILD)/logs/hold_eco.log
+
+$(BUILD)/final.odb: $(BUILD)/hold_eco.odb $(call hashed,flow/final.tcl) $(flow_common)
 	$(call openroad_stage,flow/final.tcl,final)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call hashed,scripts/stream_gds.py)

@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/vt_recover.odb
+read_db $build/hold_eco.odb
 
 # fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires beside them.
