@@ -106,16 +106,6 @@ set top_strap_width 1.6
 set top_strap_spacing 1.0
 set top_strap_pitch 5.2
 
-# wire parasitics
-# The platform's layer capacitance comes from other designs and reads low on M4 to M7 against this
-# block's own extraction: over 101,651 routed nets of run 19 the extracted wire capacitance fits 0.216,
-# 0.215, 0.219 and 0.230 fF/um there against 0.189, 0.172, 0.176 and 0.147 (R2 0.991), and setup at SS
-# lost 128 ps on the 20 worst paths to that alone (run 20 record). Every estimate takes the fitted values
-# (fF/um); the resistances stay the platform's, which read 4% high. The signal wire of the placement
-# estimates takes their mean over run 19's routed length by layer.
-set layer_capacitance {M2 0.177 M3 0.156 M4 0.216 M5 0.215 M6 0.219 M7 0.230}
-set signal_wire_capacitance 0.202
-
 # placement
 set place_density 0.60
 set signal_layers M2-M7

@@ -125,22 +125,8 @@ proc check_supply {} {
 }
 
 proc set_layer_parasitics {} {
-  global platform layer_capacitance signal_wire_capacitance
+  global platform
   source $platform/setRC.tcl
-  # set_layer_rc zeroes what it is not given, so each layer's resistance is read back from the platform
-  set channel [open $platform/setRC.tcl]
-  set rc_text [read $channel]
-  close $channel
-  foreach {layer capacitance} $layer_capacitance {
-    if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+)" $rc_text -> resistance]} {
-      error "no resistance for $layer in the platform's layer RC"
-    }
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-  }
-  if {![regexp -line {^set_wire_rc -signal -resistance (\S+)} $rc_text -> resistance]} {
-    error "no signal wire resistance in the platform's layer RC"
-  }
-  set_wire_rc -signal -resistance $resistance -capacitance $signal_wire_capacitance
   # The kit gives M8 and M9 no resistance, and the grid's own drop analysis stops without it.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
