@@ -567,7 +567,8 @@ including two older cases of the register port and the intake.
        idle ratio stays above 15% while setup misses. On run 17's database
        a hold path at FF that runs through no swapped cell and past no
        swapped load went from -0.4 to -2.2 ps, and the stage undid every
-       swap (idle ratio 19.1%); why that path lost time was not found. In
+       swap (idle ratio 19.1%); why that path lost time was not found
+       then, and C32 is the likely cause. In
        run 18 it moved 41,818 cells and kept 8,136 back, leakage at SS 2.990
        to 2.580 mW with setup and hold within its 0.5 ps guard, and the idle
        ratio fell to 17.3%
@@ -656,4 +657,57 @@ including two older cases of the register port and the intake.
        this version of the router. Next attempts: give the resistance-aware
        pass only the failing nets (the first route alone was not enough,
        trial 19A), or raise the capacity reductions on M4 to M6 so that the
-       router pays for the via stacks
+       router pays for the via stacks. Run 20 let the router take six
+       rounds: 32,738 violations at sign-off (the last round took off 13%),
+       DRC 1,947 markers and LVS 524 shorts, but setup at SS -421.5 ps
+   * - C32
+     - The leakage recovery kept the clock network's cells at their
+       threshold by name, but it traced the network in the database, whose
+       names keep the netlist's escapes (``g_entry\[18\]``), and looked the
+       candidates up by the timer's names (``g_entry[18]``). Every clock
+       cell with a bracket in its name could move. In run 19's final
+       netlist 582 of the 911 such cells are RVT (73 clock gates and 509
+       buffers, 555 of them under the entry gates of the intake and the
+       tags), and run 19's one hold miss had its capture clock through them.
+     - cell masters of run 19's final netlist; trial 20V (the corrected
+       recovery on run 19's routed database) with the own clock report on
+       its result
+     - fixed in commit fadf75a: the clock cells are looked up by their
+       database names (``flow/vt_steps.tcl``). On run 19's routed database
+       the recovery then moves 42,714 cells, leakage at SS 2.980 to 2.600 mW
+       (2.550 mW with the clock cells moved), hold +5.2 ps against -1.0 ps,
+       setup TNS -383.1 ns against -372.5 ns, register skew at SS 62.3 ps
+       against 71.0 ps. Run 17's unexplained hold loss (C26) is likely the
+       same cause
+   * - C33
+     - The last hold miss of run 19 is a scan path from one register's
+       output straight to the next register's scan input, with no cell
+       between them, and a buffer added after routing needs new wires. The
+       leakage recovery did not slow the launching register, since its own
+       D input misses setup by 189 ps.
+     - a session on run 19's recovered database with the launching
+       register at RVT; trial 20E (the stage on that database); run 20
+     - changed: ``flow/hold_eco.tcl``, a stage of ``make`` between the
+       leakage recovery and the final stage, slows a data cell on each path
+       under 2 ps of hold at SS or FF by one threshold step. A register may
+       pay up to 10 ps of its own input's setup slack, never within that of
+       the worst path. The launching register at RVT took the endpoint
+       from -0.95 to +7.7 ps with the worst setup unchanged. With C32 fixed
+       run 20 met hold at every corner and the stage slowed no cell
+   * - C34
+     - The flow's layer capacitance is the platform's, which reads low
+       against this block's extraction on M4 to M7 (0.189, 0.172, 0.176 and
+       0.147 fF/um against fitted 0.216, 0.215, 0.219 and 0.230 fF/um). On
+       the 20 worst paths of run 19 the capacitance alone costs 128 ps
+       between global routing and sign-off, the detailed routes 47 ps, and
+       the extracted resistance gives 15 ps back.
+     - trial 20K: run 19's netlist timed on its global routes, on its
+       detailed wires with the platform's RC, with extracted capacitance
+       and on the extraction; a fit of the extracted wire capacitance over
+       101,651 nets (run 20 record); trials 20R and 20B
+     - open: with the fitted capacitance in every estimate (commit
+       d303176) the bounded repairs left a worse design at the end of global
+       routing, judged on the fitted capacitance itself: -395.4 ps and TNS
+       -310.3 ns from placement on (trial 20R), -358.3 ps and -373.7 ns with
+       global routing alone changed (trial 20B), against -326.0 ps and
+       -254.1 ns for run 20's own database. Commit a854220 reverts it

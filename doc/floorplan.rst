@@ -347,6 +347,10 @@ after the tree in run 18 (30,435 of 103,228). On run 18's tree, setup at SS
 at the end of global routing went from -389.8 to -247.3 ps with the same
 200 overflows (trials 19A to 19F, run 19 record).
 
+The detailed router is bounded to six rounds. From the fourth round on it
+takes up only the nets around its markers, and in run 20 rounds 3 to 5 took
+the count from 91,645 to 32,759, each less than the one before.
+
 Power grid
 ----------
 

@@ -505,5 +505,65 @@ the stage reached and the parasitics of each figure.
      - 200
      - 81,779 router violations; 7,417 DRC markers
      - 14,548.6 of cells
+   * - 20V
+     - 19's routed database, leakage recovery with the clock cells kept by their database names (commit fadf75a)
+     - leakage recovery and hold repair (two threads)
+     - -386.6 ps (SS, extracted; the recovery's own timing)
+     - -383.1 ns
+     -
+     - +5.2 ps (19's recovery: -1.0 ps)
+     -
+     -
+     - leakage at SS 2.980 to 2.600 mW, 42,714 cells moved; register skew 62.3 ps at SS
+   * - 20E
+     - 19's recovered database, hold repair before the clock-cell fix
+     - hold repair (two threads)
+     - -386.6 ps (SS, extracted)
+     - -371.5 ns
+     -
+     - -1.0 to +2.2 ps (the launching register and one clock buffer at RVT)
+     -
+     -
+     -
+   * - 20K
+     - 19's global-routing and routed databases, parasitics alone changed
+     - timing on global routes, on detailed wires with the platform's RC and with extracted capacitance, on the extraction (two threads)
+     - -247.3, -278.5, -416.0, -386.8 ps (SS)
+     - -126.6, -169.0, -413.5, -383.4 ns
+     -
+     -
+     -
+     -
+     - extracted capacitance on M4 to M7 1.14 to 1.56 times the platform's
+   * - 20R
+     - 946bcdf, flow of commit d303176 (the fitted layer capacitance in every estimate), from synthesis
+     - global routing with its repairs (three threads)
+     - -395.4 ps (SS, routing parasitics with the fitted capacitance; run 20's database on the same: -326.0 ps)
+     - -310.3 ns (run 20's: -254.1 ns)
+     -
+     - +8.3 ps
+     - 159
+     -
+     - 18,813 with macros
+   * - 20B
+     - run 20's tree, global routing with the fitted capacitance
+     - global routing with its repairs (four threads)
+     - -358.3 ps (SS, routing parasitics with the fitted capacitance)
+     - -373.7 ns
+     -
+     - +9.8 ps
+     - 214
+     -
+     - 18,594 with macros
+   * - 20
+     - 946bcdf, global and detailed routing at commit 0383def (19H's second setup repair, six routing rounds), the rest at fadf75a; 19's files up to the tree's repairs
+     - routed (six rounds), filled, GDS and views; whole sign-off run (OPEN)
+     - -421.5 ps (SS, extracted; TT -172.0 ps, FF -37.7 ps)
+     - -427.9 ns
+     - +188.3 ps
+     - +22.7 ps at SS, +4.3 ps at FF (passes)
+     - 200
+     - 32,738 router violations; 1,947 DRC markers
+     - 14,553.0 of cells
 
 CI runs ``make ci`` on every landing; its last run is given in the README.
