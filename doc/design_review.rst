@@ -704,10 +704,11 @@ including two older cases of the register port and the intake.
      - trial 20K: run 19's netlist timed on its global routes, on its
        detailed wires with the platform's RC, with extracted capacitance
        and on the extraction; a fit of the extracted wire capacitance over
-       101,651 nets (run 20 record); trials 20R and 20B
+       101,651 nets (run 20 record); trials 20R, 20A and 20B
      - open: with the fitted capacitance in every estimate (commit
        d303176) the bounded repairs left a worse design at the end of global
        routing, judged on the fitted capacitance itself: -395.4 ps and TNS
-       -310.3 ns from placement on (trial 20R), -358.3 ps and -373.7 ns with
-       global routing alone changed (trial 20B), against -326.0 ps and
-       -254.1 ns for run 20's own database. Commit a854220 reverts it
+       -310.3 ns from placement on (trial 20R), -317.8 ps and -325.9 ns from
+       the tree on (20A), -358.3 ps and -373.7 ns with global routing alone
+       changed (20B), against -326.0 ps and -254.1 ns for run 20's own
+       database. Commit a854220 reverts it

@@ -325,6 +325,12 @@ global-routing database was timed the same way (``estimate_parasitics
      - -395.4 ps, TNS -310.3 ns, hold +8.3 ps
      - 159
      - 18,813 um2
+   * - 20A
+     - from the tree on, on run 20's placement (eight threads)
+     - -151.8 ps, -142.7 ns
+     - -317.8 ps, TNS -325.9 ns, hold +7.5 ps
+     - 222
+     - 18,605 um2
    * - 20B
      - global routing alone, on run 20's tree (four threads)
      - as run 20
@@ -333,13 +339,12 @@ global-routing database was timed the same way (``estimate_parasitics
      - 18,594 um2
 
 With heavier wires the repairs see more to repair and buffer more, but
-their passes are bounded, and both trials end worse than run 20 on the
-measure that predicts the extraction best. Trial 20R's placement already
+their passes are bounded. Trials 20R and 20B end worse than run 20 on the
+measure that predicts the extraction best, and 20A gains 8 ps of WNS for
+72 ns of TNS and 22 more overflows. Trial 20R's placement already
 read -458.5 ps and -397.6 ns after global placement (run 19: -378.9 ps and
 -247.7 ns on the platform's values). Commit a854220 takes the flow back to
-the platform's capacitance. Trial 20A (the fitted capacitance from the tree
-on, on run 20's placement) reached -151.8 ps and -142.7 ns after the tree's
-repairs and was still in global routing when this record was written.
+the platform's capacitance.
 
 Hold repair after the recovery
 ------------------------------
@@ -372,5 +377,5 @@ Not checked
 The hold repair's guard (it stops the stage if setup got worse by more
 than 0.5 ps) was not seen to fail. Detailed routing was not run past six
 rounds, and setup was not traced round by round. Run 20's routed database
-was not timed with the fitted capacitance. Trial 20A was not finished, and
-no trial with the fitted capacitance reached detailed routing.
+was not timed with the fitted capacitance, and no trial with the fitted
+capacitance reached detailed routing.

@@ -545,6 +545,16 @@ the stage reached and the parasitics of each figure.
      - 159
      -
      - 18,813 with macros
+   * - 20A
+     - run 20's placement, the fitted capacitance from the tree on
+     - global routing with its repairs (eight threads)
+     - -317.8 ps (SS, routing parasitics with the fitted capacitance)
+     - -325.9 ns
+     -
+     - +7.5 ps
+     - 222
+     -
+     - 18,605 with macros
    * - 20B
      - run 20's tree, global routing with the fitted capacitance
      - global routing with its repairs (four threads)

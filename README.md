@@ -40,7 +40,7 @@ Trial 20K found that the flow's layer capacitance, the platform's, reads
 about 128 ps between global routing and sign-off on the worst paths
 (design review C34). Giving every estimate the fitted capacitance left a
 worse design at the end of global routing, judged on that capacitance
-itself (trials 20R and 20B), so the flow keeps the platform's values
+itself (trials 20R, 20A and 20B), so the flow keeps the platform's values
 (commit a854220 reverts d303176). The flow at main is run 20's.
 
 The ECO stage (`make eco`) routes but stays off the path to GDS: on run 12's
@@ -154,8 +154,8 @@ Open (run 20, each in `signoff/pending` where sign-off judges it):
   three endpoints. Global routing ends at -206.4 ps. The flow's estimates
   read 14 to 56% too little capacitance on M4 to M7, so every repair sized
   for lighter wires than sign-off extracts (C34). With the fitted
-  capacitance the bounded repairs did worse, not better (trials 20R and
-  20B), and it is not in the flow.
+  capacitance the bounded repairs did worse, not better (trials 20R, 20A
+  and 20B), and it is not in the flow.
 - Clock skew over all `clk` sinks on the own report: 91.0 ps at SS and
   51.0 ps at FF against the issue's 50 ps (registers alone 62.4 and
   41.7 ps). The macros' early clocks make up the difference.
@@ -191,9 +191,9 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (as
 | `make clock-report`, `make design-figures CHECK_DB=final.odb` | clock arrival at every sink and the gates' distance to their loads; utilization of the L and the SLVT share |
 | `make model` | both protocol models |
 
-`.ci/run` calls `make ci`, which passed in 1,077 s on a clean clone of
-commit fadf75a with an empty HOME and environment and `THREADS=3`, beside
-run 20's detailed routing at 12 threads (618 s at `THREADS=12` on commit
-873a834). The flow at main is that of fadf75a: d303176 changed the wire
-parasitics and a854220 changed them back. A stage of the flow is redone when the content of one of its inputs
+`.ci/run` calls `make ci`, which passed in 842 s on a clean clone of
+commit 9174525 with an empty HOME and environment and `THREADS=7`, beside a
+trial at eight threads (618 s at `THREADS=12` on commit 873a834). The flow
+at main is that of fadf75a: d303176 changed the wire parasitics and a854220
+changed them back. A stage of the flow is redone when the content of one of its inputs
 changes, and each stage writes its own database under `build/rop_slice`.
