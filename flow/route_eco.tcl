@@ -218,9 +218,43 @@ dict for {name why} $conflicts {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_route_eco.rpt
 
+# The router can stop with DRT-1231 on a pin of a net that it was not asked to route, which then has no
+# access point (on run 22's database u_blend_dispatch.fragments[11]'s D input, far from the notch and the
+# stacks). That net's wire is taken up as well and the routing runs again, up to five times.
 set start [clock seconds]
-detailed_route -output_drc $reports/route_eco_drc.rpt -save_guide_updates -droute_end_iter $eco_route_last_round -verbose 1
-puts "detailed_route: [expr {[clock seconds] - $start}] s"
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -variable route_log {detailed_route -output_drc $reports/route_eco_drc.rpt \
+    -save_guide_updates -droute_end_iter $eco_route_last_round -verbose 1}} message]
+  if {!$failed} {
+    break
+  }
+  set pins {}
+  foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    lappend pins $pin
+  }
+  set nets {}
+  foreach pin [lsort -unique $pins] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route eco: no net found for the pin $pin of DRT-1231"
+    }
+    lappend nets [$iterm getNet]
+  }
+  if {$message ne "DRT-1231" || ![llength $nets] || $attempt == 5} {
+    error "route eco: detailed routing failed in attempt $attempt ($message)"
+  }
+  global_route -start_incremental
+  foreach net [lsort -unique $nets] {
+    puts "route eco: DRT-1231 on [$net getName], its wire taken up"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_route_eco.rpt
+}
+puts "detailed_route: [expr {[clock seconds] - $start}] s, $attempt attempts"
 check_antennas -report_file $reports/antenna_route_eco.rpt
 
 # every net is routed, and none has a wire in the notch
