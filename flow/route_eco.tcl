@@ -223,8 +223,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # stacks). That net's wire is taken up as well and the routing runs again, up to five times.
 set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -variable route_log {detailed_route -output_drc $reports/route_eco_drc.rpt \
-    -save_guide_updates -droute_end_iter $eco_route_last_round -verbose 1}} message]
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $reports/route_eco_drc.rpt \
+    -save_guide_updates -droute_end_iter $eco_route_last_round -verbose 1]} message]
   if {!$failed} {
     break
   }
