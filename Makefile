@@ -46,7 +46,7 @@ define openroad_stage
 endef
 
 .PHONY: synth floorplan pdn scan global_place scan_stitch repair place timing image check-floorplan \
-	ci ci-place design-figures macro-libs cts scan_order cts_repair global_route route route_eco eco setup_eco vt_recover hold_eco final gds views clock-report signoff
+	ci ci-place design-figures macro-libs cts scan_order cts_repair global_route route eco setup_eco vt_recover hold_eco final gds views clock-report signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -63,7 +63,6 @@ scan_order: $(BUILD)/scan_order.odb
 cts_repair: $(BUILD)/cts_repair.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
-route_eco: $(BUILD)/route_eco.odb
 eco: $(BUILD)/eco.odb
 setup_eco: $(BUILD)/setup_eco.odb
 vt_recover: $(BUILD)/vt_recover.odb
@@ -123,32 +122,27 @@ $(BUILD)/global_route.odb: $(BUILD)/cts_repair.odb $(call hashed,flow/global_rou
 	$(call openroad_stage,flow/global_route.tcl,global_route,CORNERS="SS FF")
 	@grep -E "^(wns|tns|worst slack|Design area)|Total overflow|GRT-0096" $(BUILD)/logs/global_route.log | tail -n 6
 
-$(BUILD)/routed.odb: $(BUILD)/global_route.odb $(call hashed,flow/detail_route.tcl) $(flow_common)
+# Ahead of the router the stage adds the rail stacks that pdngen leaves out at the macros' halos and a
+# keep-out band along the notch's inner edges (flow/rail_stacks.tcl, flow/notch_band.tcl).
+$(BUILD)/routed.odb: $(BUILD)/global_route.odb $(call hashed,flow/detail_route.tcl flow/rail_stacks.tcl flow/notch_band.tcl) $(flow_common)
 	$(call openroad_stage,flow/detail_route.tcl,detail_route)
-	@grep -E "Total number of violations|DRT-0199" $(BUILD)/logs/detail_route.log | tail -n 1
-
-# Repairs of the routed database ahead of the threshold stages: the rail stacks that pdngen leaves out
-# where the core grid's straps end at a macro's halo, and a keep-out band along the notch's inner edges,
-# with the nets in the notch, in the band or beside a new stack routed again (flow/route_eco.tcl).
-$(BUILD)/route_eco.odb: $(BUILD)/routed.odb $(call hashed,flow/route_eco.tcl flow/rail_stacks.tcl) $(flow_common)
-	$(call openroad_stage,flow/route_eco.tcl,route_eco)
-	@grep -E "^(rail stacks: [0-9]+ places|notch band|route eco)|Total number of violations|DRT-0199" $(BUILD)/logs/route_eco.log | tail -n 8
+	@grep -E "^(rail stacks: [0-9]+ places|notch band|notch:)|Total number of violations|DRT-0199" $(BUILD)/logs/detail_route.log | tail -n 5
 
 # The ECO after detailed routing repairs slew, setup and hold on the extracted wires and reroutes the
 # nets that it touched. It reads the wires' parasitics from an extraction in a session of its own, since
 # the extraction rewrites the routed wires. It routes, but it is not part of the path to GDS: on run 12's
 # congested grid its rerouted nets took detours that left setup at -1,361.6 ps (run 13 record).
-$(BUILD)/routed.spef: $(BUILD)/route_eco.odb $(call hashed,flow/extract.tcl) $(flow_common)
-	$(call openroad_stage,flow/extract.tcl,extract_routed,CORNERS=SS CHECKPOINT=route_eco.odb SPEF_FILE=$@)
+$(BUILD)/routed.spef: $(BUILD)/routed.odb $(call hashed,flow/extract.tcl) $(flow_common)
+	$(call openroad_stage,flow/extract.tcl,extract_routed,CORNERS=SS CHECKPOINT=routed.odb SPEF_FILE=$@)
 
-$(BUILD)/eco.odb: $(BUILD)/route_eco.odb $(BUILD)/routed.spef \
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef \
 	  $(call hashed,flow/eco.tcl flow/port_hold.tcl flow/repair_steps.tcl $(FUNC_SDC)) $(flow_common)
 	$(call openroad_stage,flow/eco.tcl,eco,CORNERS="SS FF")
 	@grep -E "^(wns|tns|worst slack)|^eco:|DRT-0199" $(BUILD)/logs/eco.log | tail -n 8
 
 # Setup repair by threshold swaps on the routed wires: the data cells on every path that misses setup move
 # one threshold step down, with the same outlines and pins, so nothing is rerouted (flow/setup_eco.tcl).
-$(BUILD)/setup_eco.odb: $(BUILD)/route_eco.odb $(BUILD)/routed.spef $(call hashed,flow/setup_eco.tcl flow/vt_steps.tcl) $(flow_common)
+$(BUILD)/setup_eco.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef $(call hashed,flow/setup_eco.tcl flow/vt_steps.tcl) $(flow_common)
 	$(call openroad_stage,flow/setup_eco.tcl,setup_eco,CORNERS="SS FF" SPEF_FILE=$(BUILD)/routed.spef)
 	@grep -E "^(before|after|round|leakage at|[0-9]+ cells moved)" $(BUILD)/logs/setup_eco.log
 

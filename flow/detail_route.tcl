@@ -1,6 +1,20 @@
 source flow/load.tcl
+source flow/rail_stacks.tcl
+source flow/notch_band.tcl
 read_db $build/global_route.odb
 set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+
+# Two mends ahead of the router: the rail stacks that pdngen leaves out where the core grid's straps end
+# at a macro's halo (flow/rail_stacks.tcl), and a keep-out band 0.1 um wide along the notch's inner edges
+# on every signal layer (flow/notch_band.tcl).
+add_rail_stacks $block
+regexp {M(\d+)-M(\d+)} $signal_layers -> low high
+set layer_names {}
+for {set level $low} {$level <= $high} {incr level} {
+  lappend layer_names M$level
+}
+add_notch_band $block $layer_names 0.1
 
 # The router's search is bounded, so that a run that does not converge still leaves a routed database
 # and its markers within the session; what remains is reported and judged by sign-off. Rounds 0 to 2
@@ -12,5 +26,9 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # is six rounds again (0 to 5), and run 20 measures what rounds 3 to 5 take off.
 detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -droute_end_iter 5 -verbose 1
 check_antennas -report_file $reports/antenna_routed.rpt
+
+# The floorplan check judges the notch on the final database; the count here comes first.
+set inside [nets_with_wires_in $block [notch_box $block]]
+puts "notch: [llength $inside] nets with a wire in the notch [lrange $inside 0 9]"
 
 write_db $build/routed.odb

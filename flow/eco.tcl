@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/route_eco.odb
+read_db $build/routed.odb
 set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints $func_sdc

@@ -10,8 +10,8 @@
 # add_rail_stacks finds every such place: a rail of a net and an M5 strap of the same net within the
 # rail's length whose end lies on the rail or at most two rows short of it, with no VIA23 at the
 # crossing. It adds the strap's missing length and the stack that pdngen puts at its other crossings
-# (the same via definitions), and returns the shapes that it added as {layer xMin yMin xMax yMax} in
-# database units, cut layers included, for the conflict search of the caller.
+# (the same via definitions). The detailed routing stage calls it ahead of the router, and it returns
+# the shapes that it added as {layer xMin yMin xMax yMax} in database units, cut layers included.
 
 proc via_layers {via} {
   set layers {}

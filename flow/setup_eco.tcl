@@ -12,7 +12,7 @@ source flow/load.tcl
 # -277.3 ns for 0.52 mW more leakage at SS; two more rounds gave 0.1 ps and 3.7 ns for another 0.05 mW,
 # so the stage stops after two. The leakage recovery that follows moves back up every cell that keeps its
 # margin.
-set checkpoint route_eco.odb
+set checkpoint routed.odb
 set spef $::env(SPEF_FILE)
 set target_ps 0.0
 set rounds 2
