@@ -186,7 +186,7 @@ signoff:
 	@$(MAKE) --no-print-directory gds views clock-report macro-libs $(BUILD)/reports/routed.png
 	@status=0; \
 	$(SIGNOFF) run signoff/rop_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in scan-sim xcheck flop-outputs power-ratios sram-enables ir-margin; do \
+	for target in scan-sim xcheck flop-outputs power-ratios sram-enables ir-margin rail-spans; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory design-figures CHECK_DB=final.odb || status=1; \
@@ -262,7 +262,7 @@ POWER_THREADS ?= 3
 SRAM_RUNS ?= partial idle
 SRAM_PLUSARGS ?=
 
-.PHONY: power-ratios sram-enables ir-margin
+.PHONY: power-ratios sram-enables ir-margin rail-spans
 
 power-ratios:
 	$(PYTHON_EXE) scripts/power_ratios.py --netlist $(NETLIST) --build $(POWER_BUILD)/ratios \
@@ -303,6 +303,11 @@ ir-margin:
 	$(PYTHON_EXE) scripts/ir_margin.py --build $(BUILD) --spef $(VIEWS)/rop_slice_TT.spef \
 	  --activity $(POWER_BUILD)/ratios/activity/workload.saif --macro-libs build/macros --out $(IR_BUILD) \
 	  --image $(IR_BUILD)/ir_map.png --threads $(THREADS) $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT))
+
+# every followpin rail within 11 um of an M2-to-M5 stack along its length (a rail's end counts twice)
+rail-spans:
+	@DB=$(BUILD)/final.odb openroad -no_init -exit scripts/rail_spans.tcl 2>&1 | grep -E "^(VDD|VSS) rail|^rail-spans|rror"; \
+	  exit $${PIPESTATUS[0]}
 
 # hand-off views
 # Every view comes from the final database: the Liberty of each corner in a session of its own, and the
