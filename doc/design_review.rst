@@ -786,3 +786,40 @@ including two older cases of the register port and the intake.
        routing register skew rose from 59.3 to 69.8 ps and setup TNS from
        -127.9 to -159.4 ns (WNS -206.4 to -212.0 ps), so the flow keeps
        BUFx24. Smaller buffers under the gates alone were not tried
+   * - C38
+     - Run 22 left one wire of ``net30672`` in the notch: its M5 wire on the
+       last M5 track west of the notch, a 24 nm wire that reaches 1 nm past
+       the notch's west edge, and the M6 end of its via at the inner
+       corner, 4 nm inside. The router's report lists both as shorts
+       against the notch's obstruction that its rounds left.
+     - the floorplan check's ``notch`` item on run 22's final database
+       (fails) and on run 23's (passes); the router's report of run 22
+     - changed: the detailed routing stage obstructs a band 0.1 um wide
+       outside both inner edges of the notch on M2 to M7, leaving out on M5
+       each quad pin and M5's spacing either side (``flow/notch_band.tcl``),
+       so that the tracks along the edges are closed and a short against
+       the band lies outside the notch. An ECO that rerouted the nets in
+       the band on run 22's routed database was withdrawn: its one round of
+       detailed routing ended with 140,424 violations against 37,091 (run
+       23 record)
+   * - C39
+     - The drop at 1.25 times full load on VDD peaked at the west end of the
+       VDD rail at y = 70.47 um, the first rail above the staging RAM's
+       halo. The grid generator trims the core's M5 straps at a macro's
+       halo and gives the first rail beyond it no stack from the straps
+       that end there, so that rail ran 38 um on its 18 nm M1 and M2 from
+       x = 0.54 um to its first stack at x = 38.77 um, and the ``reg_clk``
+       root buffer and three hold buffers sat at its far end. The VSS rail
+       at y = 37.80 um above the colour planes had the same gap from 92.64
+       to 119.64 um.
+     - ``make ir-margin`` on run 22's final database (VDD 3.44%, fails), the
+       same database with the 16 stacks added (VDD 2.92%, VSS 2.96%) and
+       run 23 (VDD 2.92%, VSS 2.96%, passes); ``make rail-spans``, the longest stretch of every
+       rail without a stack (run 22: two rails over 11 um, 38.3 and 27.0 um,
+       fails; run 23: none of 1,141, passes)
+     - changed: the detailed routing stage adds the strap length and the
+       M2-to-M5 stack at every place where a core strap ends on a rail of
+       its own net or up to two rows short of it without a stack
+       (``flow/rail_stacks.tcl``, 16 places). The worst drop then lies in
+       the channel between ``u_plane0_lo`` and ``u_plane0_hi``, on both
+       rails

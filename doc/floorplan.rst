@@ -28,6 +28,17 @@ then::
 
     core area = (W - 2m)(H - 2m) - (0.4 W)(0.5 H) = 1.6 H^2 - 6 m H + 4 m^2
 
+The floorplan obstructs the notch on every routing layer. The router may still
+leave a wire end there: M5's last track west of the notch carries a 24 nm
+wire that reaches 1 nm past the notch's west edge, and the router's
+unresolved violations include shorts against the obstruction. Before the
+router starts, the detailed routing stage therefore obstructs a band 0.1 um
+wide outside both inner edges of the notch on M2 to M7
+(``flow/notch_band.tcl``), leaving out on M5 each quad pin on the south edge
+and M5's spacing on either side of it. The tracks along the edges are then
+closed, and a short that the router leaves against the band lies outside the
+notch.
+
 The outline is fixed at RTL freeze for a utilization of 54% of the L core.
 For a total cell and macro area A at synthesis, H solves
 1.6 H^2 - 6 m H + 4 m^2 = A / 0.54, and W = 2H. H is rounded to a whole
@@ -407,6 +418,20 @@ VDD and VSS straps alternate on every layer. The vias between M6 and M7 use
 a cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um,
 because the generator's default arrays break the V6 spacing rule and the wire
 rules in the GDS.
+
+The grid generator trims the core's M5 straps at each macro's halo and starts
+a trimmed strap at the first rail of its own net that takes the whole via
+stack from M2 to M5. The first rail beyond the halo then gets no stack from
+the straps that end on it or up to two rows short of it, and is fed only
+along its 18 nm M1 and M2 from the nearest strap that runs through. Before
+the router starts, the detailed routing stage adds the missing strap length
+and the stack, with the grid's own via definitions, at every such place
+(``flow/rail_stacks.tcl``), and ``make rail-spans`` checks that no rail
+runs more than 11 um between stacks, a stretch from a rail's end counting
+twice. On the second
+freeze's floorplan there are 16: seven on the VDD rail at y = 70.47 um above
+the staging RAM, which without them runs 38 um from x = 0.54 um to its first
+stack, and nine on the VSS rail at y = 37.80 um above the colour planes.
 
 The grid is sized from the current at full load. Run 10 drew 50.65 mW, which
 is 72 mA on each rail at the 0.7 V of the IR run, and the limit of 2.4% is

@@ -60,12 +60,12 @@ with ``TYPE OVERLAP``. Release 1.0's LEF obstructs the notch on every routing
 and cut layer and has no OVERLAP shapes.
 
 The slice offers no feedthrough, and no cell, wire or pin of the slice may lie
-in the notch, which the floorplan check tests on the final database. Runs 10
-to 16, release 1.0 among them, left wires in the notch at the inner corner
-(four nets in run 13), so their layouts cannot abut the depth unit as they
-are. In runs 17 to 21 the check finds the notch clear. In run 22 one M6
-wire end of ``net30672`` lies 4 nm inside it at the inner corner, so run 22's
-layout cannot abut the depth unit as it is either.
+in the notch, which the floorplan check tests on the final database. Along
+both inner edges the slice keeps its signal wires out of a band 0.1 um wide
+on M2 to M7, but for the quad pins on M5 (floorplan chapter, section
+Outline). The check finds the notch clear on run 23's final database. Release
+1.0's layout (run 13) has wires of four nets in the notch at the inner
+corner and cannot abut the depth unit as it is.
 
 Pins
 ----
@@ -347,28 +347,32 @@ rest of the supply tolerance. The figures hold only for the bump map above.
    :header-rows: 1
 
    * - rail
-     - sign-off at full load (run 13)
-     - 1.25 times full load (run 13, ``make ir-margin``)
+     - sign-off at full load (run 23)
+     - 1.25 times full load (run 23, ``make ir-margin``)
+     - release 1.0 (run 13): sign-off, 1.25 times
    * - VDD
-     - 1.51%
-     - 2.95% (20.7 mV)
+     - 1.48%
+     - 2.92% (20.4 mV)
+     - 1.51%, 2.95% (20.7 mV)
    * - VSS
-     - 1.22%
-     - 2.44% (17.1 mV)
+     - 1.55%
+     - 2.96% (20.7 mV)
+     - 1.22%, 2.44% (17.1 mV)
 
 Sign-off's IR check solves each rail at the workload's power and is held to
 2.4%, the same limit at full load. ``make ir-margin`` solves each rail with
 OpenROAD's static solver at 1.25 times the power of the workload run's window
-at TT, 73.4 mW in run 13 with the macros. The cells take the bench's activity
+at TT, 92.7 mW in run 23 with the macros (73.4 mW in run 13). The cells take the bench's activity
 on the final netlist with the TT extraction, and each macro its run-time
 Liberty plus the specification's fixed power. Each rail is fed only at its
 bump source points on M9. The two methods count the power over different
 windows, so their figures do not scale exactly by 1.25.
 
-The drop map of run 13 at 1.25 times full load is shown below (VDD left, VSS
+The drop map of run 23 at 1.25 times full load is shown below (VDD left, VSS
 right, red at the worst drop of 20.7 mV, black where the drop would cross
-3%). The worst drop is at the plane 1 macros' clock buffer on VDD and in the
-short arm on VSS. Every drop figure rests on the macros' estimated power.
+3%). The worst drop of both rails lies in the channel between ``u_plane0_lo``
+and ``u_plane0_hi``, at the two macros' clock buffers. Every drop figure
+rests on the macros' estimated power.
 
 .. image:: ir_map.png
 

@@ -433,7 +433,7 @@ four-lane RTL of commit 0825ca1 it was 99.45% of lines (1,272 of 1,279) and
 Netlist checks
 --------------
 
-The project's own checks on netlists, run on run 22's final netlist and its
+The project's own checks on netlists, run on run 23's final netlist and its
 extracted parasitics (RTL of commit df99d45) inside ``make signoff``. Each was
 first seen failing on a broken copy of a netlist or an injected enable; the
 commands are in the run records.
@@ -456,8 +456,8 @@ commands are in the run records.
    * - outputs given as from a flop
      - ``make flop-outputs NETLIST=...``
      - pass: ``quad_ready``, ``l2_req_valid``, ``l2_active`` and ``reg_ack``
-       are flop outputs with only buffers and inverters after them (run by
-       hand on run 22's netlist; on the synthesized netlist in CI)
+       are flop outputs with only buffers and inverters after them (on the
+       final netlist in ``make signoff``, on the synthesized netlist in CI)
    * - SRAM enables
      - ``make sram-enables``
      - pass on the partial and idle runs, 0 violations, the netlist's macro

@@ -665,5 +665,25 @@ the stage reached and the parasitics of each figure.
      - 322
      - 36,999 router violations; 2,158 DRC markers
      - 14,406.2 of cells; a wire 4 nm into the notch
+   * - 23E
+     - df99d45; run 22's routed database through an ECO stage (commit 19d51d8) that adds the rail stacks and the notch's band and routes 78 nets again in one round
+     - ECO's detailed routing (12 threads); withdrawn
+     -
+     -
+     -
+     -
+     -
+     - 140,424 router violations against 37,091
+     -
+   * - 23
+     - df99d45, flow of 2a3ac76 (rail stacks and the notch's band ahead of detailed routing); run 22's database from global routing on
+     - routed (six rounds), filled, GDS and views; whole sign-off run (OPEN)
+     - -263.2 ps (SS, extracted; TT -60.9 ps, FF +39.1 ps)
+     - -174.2 ns
+     - +264.7 ps
+     - +20.4 ps at SS, +2.9 ps at FF (passes)
+     - 322
+     - 37,543 router violations; 2,036 DRC markers
+     - 14,406.2 of cells; the notch clear
 
 CI runs ``make ci`` on every landing; its last run is given in the README.

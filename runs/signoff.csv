@@ -10,11 +10,11 @@ rop_slice,core_area_um2,35149.5
 rop_slice,die_area_um2,35580.4
 rop_slice,excepted_endpoints,466
 rop_slice,exceptions,14
-rop_slice,hold_slack_ns,0.003305
+rop_slice,hold_slack_ns,0.002912
 rop_slice,max_delays_ns,1
 rop_slice,period_ns,1
-rop_slice,power_mw,59.6605
-rop_slice,setup_slack_ns,-0.253117
+rop_slice,power_mw,59.6736
+rop_slice,setup_slack_ns,-0.263206
 rop_slice,synth_cells,87112
 rop_slice,timed_endpoints,51669
-rop_slice,wire_length_um,1.21038e+06
+rop_slice,wire_length_um,1.21061e+06
