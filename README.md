@@ -188,6 +188,9 @@ KLayout's Python module (as `$PYTHON_EXE`), GNU make and Python 3, and the ASAP7
 | `make clock-report`, `make design-figures CHECK_DB=final.odb` | clock arrival at every sink and the gates' distance to their loads; utilization of the L and the SLVT share |
 | `make model` | both protocol models |
 
-`.ci/run` calls `make ci`, which passed in 1,391 s on a clean clone of commit 2a3ac76 with an empty HOME and environment and `THREADS=3`, beside run 23's detailed routing at 12 threads. The commits after 2a3ac76 add the `rail-spans` target to `make signoff` (not part of `make ci`), the archived ECO script, the run record and documents. A stage of the flow is redone when
+`.ci/run` calls `make ci`, which passed in 863 s on a clean clone of
+commit 309b1b0 with an empty HOME and environment and `THREADS=8` (1,391 s
+at `THREADS=3` on commit 2a3ac76, beside run 23's detailed routing). The
+commit after 309b1b0 changes this paragraph only. A stage of the flow is redone when
 the content of one of its inputs changes, and each stage writes its own
 database under `build/rop_slice`.
